@@ -1,0 +1,194 @@
+Design review
+=============
+
+Before any design work, the plan was reviewed by readers who had no part in it
+and who were given only the requirements and the plan. Each reader hunted one
+kind of fault: ordinary operation, limits with errors and mode changes, or
+budgets. They worked concrete cases through the plan step by step and reported
+only faults that they could show with a failing case. Findings that two readers
+made are merged. The plan was then fixed, and the fixes stand in the
+specification. A second reading of the specification, by reading only, found
+the cases S1 to S4, which were fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - With a fixed entry offset and one buffer write per column, the delay
+       follows the traffic. A 10-cycle gap between strips moves column 57 of a
+       64 x 64 block from cycle 88 to 98, a subblock latency of 34. After a
+       4-cycle gap the read takes column 60 in place of 64, and the last 22
+       columns of a frame never leave.
+     - high
+     - The buffer is a fixed delay in cycles. Both addresses advance in every
+       ``clk_core`` cycle, a valid bit travels with each entry, and the
+       address counters and read port stay outside the valid-based clock
+       gates. Fixed in the specification (Delay buffer).
+     - gaps run, with gaps between strips and blocks and an idle tail after
+       the last block, and the ``latency_spread_cycles`` goal
+   * - R2
+     - Chroma weights taken from the chroma samples. In a
+       difference-weighted 4:2:0 block with luma P0 = P1 the luma weights are
+       38, while chroma samples of 256 and 768 give 46. The output is 400
+       where the standard gives 464.
+     - high
+     - Chroma weights are the luma mask averaged over 2 x 2. The wedge mask is
+       computed again from the position, and the difference-weighted mask
+       comes from a store of 32 x 32 entries of 5 bits, kept from the last
+       such luma block. The Cb and Cr blocks follow their luma block. Fixed in
+       the specification (Weights).
+     - masks_chroma run, wedge and difference-weighted luma then chroma at
+       every size with the inverted mask, and ``tests/test_model.py``
+   * - R3
+     - Rounding of the normalized sums can make det negative. On a straight
+       edge with gx = 21 and gy = 42 the exact det is 0, but the sums shifted
+       by one give det = -27,783 and offsets near 1.0 and -0.38 samples in
+       place of zero. An anti-diagonal ramp gives -40,025.
+     - medium
+     - A det of zero or less gives zero offsets. The symmetric rounding of the
+       shift is defined once, for the model and the RTL alike. Fixed in the
+       specification (Solver).
+     - ``tests/test_model.py`` with singular and near-singular sums, and
+       directed subblocks in the refine_sizes run
+   * - R4
+     - A 4-wide chroma subblock ends 3 columns after it starts, so with the
+       31-cycle column latency its subblock latency is 28. That is over the
+       limit of 27 and unlike the 24 of 8-wide subblocks.
+     - high
+     - Blocks 4 wide are sent padded to 8 interior columns, and the padding
+       gives no output. Every subblock is then 8 columns wide, and the
+       subblock latency is 24 in every case. Fixed in the specification
+       (Block format).
+     - small_chroma run with 4 x 4, 4 x 8 and 8 x 4 chroma,
+       and the ``bench_max_latency_cycles`` and ``latency_spread_cycles`` goals
+   * - R5
+     - The fallback to 4 lanes was undefined against the limits. A 64 x 64
+       block takes 1056 cycles against the 528 of the limits, and doubling
+       every per-column figure would give a latency of 48. Worked stage by
+       stage, the latency is 26 to 27 cycles with no margin for placement.
+     - medium
+     - The 4-lane latency is derived as 27 cycles, and the limits stay at
+       8 lanes. If the first synthesis chooses 4 lanes, the throughput goal is
+       rewritten for 1056 cycles with its reason before the flow goes on.
+       Fixed in the specification (Latency and throughput), which builds
+       8 lanes only.
+     - runs/ record of the first synthesis, and the
+       ``bench_max_latency_cycles`` goal
+   * - R6
+     - The latency goal read a figure from the workload run alone, so an
+       inter-intra run at 25 cycles beside a workload run at 24 would pass.
+     - medium
+     - The goals are ``bench_max_latency_cycles``, at most 27, and
+       ``latency_spread_cycles`` over all runs, which must be zero. Every run
+       prints its latency. Fixed in the sign-off limits.
+     - ``bench_max_latency_cycles`` and ``latency_spread_cycles`` goals
+   * - R7
+     - The first column after a core reset was undefined. With a release
+       between edges E0 and E1, the synchronizer lets the port registers
+       capture from E3, or from E4 inside the recovery window. A block whose
+       first column comes in the first cycle after the release loses its
+       descriptor, and its other 527 columns count as errors.
+     - medium
+     - A release first sampled at E1 gives the first accepted column at E3,
+       and columns before the first ``pred_start`` are dropped without an
+       error. Fixed in the specification (Core reset).
+     - core_reset and register_reset runs, each with a column and a register
+       access in the first accepted cycle after the reset
+   * - R8
+     - The core is too small. At 130 x 100 um and 54% utilization, 9,000 flops
+       at scan size (0.3645 um2) and four macros (936 um2) leave 0.068 um2
+       for each other cell, less than a NAND2x1 (0.0875 um2).
+     - medium
+     - The core estimate is raised to about 145 x 112 um, and the outline is
+       set from the first synthesis with flops counted at scan size. Fixed in
+       the specification (Floorplan).
+     - runs/ record of the first placement, and the floorplan
+       check script
+   * - R9
+     - Two 8.36 x 28 um macros stacked on one edge are 56 um tall and overlap
+       the other pair. Side by side, the east macro's 208 pins face the west
+       macro's back.
+     - low
+     - Each pair stands back to back, flush with the north or the south edge,
+       with the west macro in R0 and the east one in MY. About 150 wires
+       cross each pair on M6, against 437 tracks. Fixed in the specification
+       (Floorplan).
+     - floorplan check script for the macro orientation, and the
+       runs/ record of the first placement for congestion
+   * - R10
+     - An 8 x 8 luma block with two 4 x 4 chroma blocks takes 22 cycles, so a
+       frame of only 8 x 8 blocks at 8K120 needs 1.37 G cycles per second,
+       and 1.9 G with padding, against 1.125 G.
+     - low
+     - 8K120 is claimed for blocks of 16 x 16 and larger only, and the
+       interface description gives the small-block figure in its integration
+       notes. Fixed in the specification (Latency and throughput).
+     - workload run, block cycles figure
+   * - R11
+     - The cells limit of 100,000 is twice the estimate of about 50,000, so a
+       netlist well beyond the size that the outline was planned for would
+       still pass it.
+     - none
+     - No change. The limit is a ceiling on synthesis, whose settings alone
+       move the count by half. The outline is sized from the real netlist at
+       54%, and the README reports the count.
+     - runs/ record of the first synthesis
+   * - S1
+     - An untimed release of ``rst_core_n`` can drop the first block. A slow
+       chip captures the release one edge later than the simulation, so a
+       ``pred_start`` at E3 is ignored and the block's other 527 columns are
+       dropped without an error.
+     - high
+     - ``rst_core_n`` gets an input delay on ``clk_core``, and recovery and
+       removal are checked at its synchronizer in the functional mode. The
+       E3 rule is stated. Fixed in the specification (Core reset).
+     - core_reset run, and the recovery and removal checks of the
+       sign-off timing
+   * - S2
+     - The 16-bit prediction sum overflows at bright edges. Two samples of
+       17,000 add to 34,000, which wraps to a negative sum.
+     - high
+     - The sum S is formed at full width in the offset format
+       (P = x - 8192) and saturated to 16 bits. The specification shows that
+       the saturation never changes an output. Fixed in the specification
+       (Gradient stage).
+     - overshoot run, and ``tests/test_model.py``
+   * - S3
+     - Inverting the stored chroma mask after the 2 x 2 average gives weights
+       off by one whenever the four luma weights sum to 2 modulo 4. Weights of
+       38, 38, 39 and 39 average to 39, which inverts to 25, where the
+       standard gives 26.
+     - medium
+     - Each luma weight is inverted before the average, and the store keeps
+       the average less its base, 38 for a normal mask and 0 for an inverted
+       one. Fixed in the specification (Difference-weighted).
+     - masks_chroma run, and ``tests/test_model.py``
+   * - S4
+     - A core reset during a register read can return the acknowledge with
+       cleared read data.
+     - medium
+     - The core side of the handshake and its read data are reset by
+       ``rst_reg_n`` synchronized into ``clk_core``. A core reset only holds
+       off new accesses. Fixed in the specification (Core reset and
+       Register-port reset).
+     - core_reset and register_reset runs, which sweep a reset across an
+       access
+
+The readers also recomputed the following and found them sound:
+
+- 528 cycles per 64 x 64 block, and 778 M cycles per second at 8K120
+- the 8-lane stage budget of 24 cycles, 31 cycles per column and about
+  22 buffer entries in flight
+- 32-bit buffer rows in every mode, and the reciprocal table from 16,384 down
+  to 8,192
+- the limit names, modes and port prefixes against the plan
+- the logic depth per stage at the slow corner, about 695 ps
+- the port budgets against the edge registers, and the M7 capacity for the
+  wires that cross the center
+- the low phase of the four-phase handshake against the core clock

@@ -1,0 +1,546 @@
+Compound prediction blender specification
+==========================================
+
+The compound prediction blender (cpb) sits between motion-compensated
+interpolation and reconstruction in each pipe of the AV1/AV2 decoder. It takes
+two compound predictions as 16-bit intermediates and an intra prediction,
+refines luma compound blocks by optical flow, blends the predictions with the
+block's weights and sends 10-bit samples to reconstruction. It is one flat hard
+macro in ASAP7, closed at 1.125 GHz (889 ps), and the decoder top instances it
+twice.
+
+This document fixes every format, rounding, clamp and latency of the unit, and
+its floorplan and clocking. The reference model follows it bit for bit, and the
+testbench compares the RTL against the model. Ports, stream timing and the
+register map are in the interface description.
+
+The standard cited throughout is the *AV1 Bitstream & Decoding Process
+Specification* (Alliance for Open Media, version 1.0.0 with errata). Section
+numbers refer to it.
+
+Arithmetic conventions
+----------------------
+
+All values are integers. We use the standard's functions from section 4.7
+(mathematical functions):
+
+- ``Round2(x, n)`` is ``(x + 2^(n-1)) >> n`` with an arithmetic shift, and
+  ``x`` for ``n = 0``.
+- ``Round2Signed(x, n)`` is ``Round2(x, n)`` for ``x >= 0`` and
+  ``-Round2(-x, n)`` otherwise, so it rounds symmetrically about zero.
+- ``Clip3(lo, hi, x)`` limits ``x`` to ``[lo, hi]``.
+- ``FloorLog2(x)`` is the position of the leading one of ``x > 0``.
+
+We add one of our own. ``Reduce8(x, n) = Clip3(-128, 127, Round2Signed(x, n))``
+reduces a gradient or difference to 8 bits signed.
+
+Sample formats
+--------------
+
+A prediction sample on ``pred0_data`` or ``pred1_data`` is a 16-bit two's
+complement value ``P``. It carries the standard's compound intermediate
+``x`` (section 7.11.3.4 with ``InterRound1 = 7``, four fraction bits at 10-bit
+depth) less 8192::
+
+    P = x - 8192
+
+A flat 10-bit sample ``s`` therefore arrives as ``16 s - 8192``, so black is
+-8192 and white (1023) is 8176. The interpolator overshoots at sharp edges, and
+the format holds the whole range of ``x`` that the standard's filters give
+(about -20,600 to 36,950).
+
+An intra sample on ``intra_data`` is an unsigned 10-bit sample.
+
+For an inter-intra block, ``pred0_data`` carries the single inter prediction
+already rounded to a 10-bit sample, as the standard gives it for a
+non-compound block. The sample is the low 10 bits of each 16-bit field, and the
+upper 6 bits are ignored.
+
+Block format
+------------
+
+A block of ``W`` x ``H`` samples arrives as strips of 8 rows, top strip first.
+``W`` and ``H`` are 4, 8, 16, 32 or 64. A strip is ``Wp + 2`` columns, with
+``Wp = max(W, 8)``: the left border column, ``Wp`` interior columns and the
+right border column. A column holds 10 samples per prediction: the border row
+above, rows 0 to 7 of the strip, and the border row below.
+
+A block 4 wide is padded to 8 interior columns. Interior columns 4 to 7 of
+such a strip are padding, whose content is free and which produce no output.
+A block 4 high is one strip whose rows 0 to 3 hold the block. Rows 4 to 7 of
+its columns are free, and the output drives them as zero. Every subblock is
+therefore 8 columns wide, and border columns, border rows and padding produce
+no output.
+
+Columns of one strip arrive on consecutive cycles. Gaps are allowed between
+strips and between blocks.
+
+Block descriptor
+----------------
+
+``pred_desc`` is sampled with the first column of a block, the cycle in which
+``pred_start`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 1:0
+     - plane
+     - 0 luma, 1 Cb, 2 Cr, 3 reserved
+   * - 4:2
+     - width code
+     - ``W = 4 << code``, 0 to 4
+   * - 7:5
+     - height code
+     - ``H = 4 << code``, 0 to 4
+   * - 10:8
+     - compound type
+     - 0 average, 1 distance-weighted, 2 wedge, 3 difference-weighted,
+       4 inter-intra, 5 to 7 reserved
+   * - 11
+     - refine
+     - optical-flow refinement requested
+   * - 15:12
+     - weight
+     - ``w0`` of a distance-weighted block, 0 to 15, with ``w1 = 16 - w0``
+   * - 19:16
+     - wedge index
+     - 0 to 15
+   * - 20
+     - wedge sign
+     - the standard's ``wedge_sign``
+   * - 21
+     - mask type
+     - the standard's ``mask_type`` of a difference-weighted block
+   * - 23:22
+     - inter-intra mode
+     - 0 DC, 1 vertical, 2 horizontal, 3 smooth
+   * - 24
+     - wedge inter-intra
+     - the standard's ``wedge_interintra``
+   * - 47:25
+     - reserved
+     - ignored
+
+A block is refined when its refine bit is set, the ``REFINE_EN`` bit of the
+control register is set, the plane is luma, the compound type is average or
+distance-weighted, and both ``W`` and ``H`` are 8 or more. The refine bit is
+ignored on every other block.
+
+Wedge compound and inter-intra are defined for luma blocks with ``W`` and ``H``
+of 8, 16 or 32, and for their chroma blocks (4, 8 or 16). A descriptor outside
+these sets, or with a reserved plane, size code or compound type, is a bad
+descriptor. Its block is processed as an unrefined average block, with a size
+code above 4 taken as 4, and the error is counted.
+
+The chroma format is 4:2:0. The Cb and Cr blocks of a wedge or
+difference-weighted luma block follow that luma block, Cb first.
+
+Refinement
+----------
+
+Refinement estimates one motion offset per 8 x 8 subblock from the two
+predictions and corrects the blended sample by that offset times the
+difference of the predictions' gradients. Subblock ``k`` of a strip is
+interior columns ``8k`` to ``8k + 7``.
+
+Gradient stage
+~~~~~~~~~~~~~~
+
+For row ``r`` (0 to 7) of interior column ``c`` and prediction ``i``:
+
+- ``gx_i = P_i[r][c+1] - P_i[r][c-1]``
+- ``gy_i = P_i[r+1][c] - P_i[r-1][c]``
+
+Rows -1 and 8 are the border rows. The left neighbour ``c-1`` is the last
+column accepted before ``c``. The right neighbour ``c+1`` is the column
+accepted in the next cycle, and ``c`` itself when that cycle is a gap. Gaps
+inside a strip are a protocol error, so a correct stream always has both
+neighbours.
+
+With ``w0 = 8`` for an average block and the descriptor's weight for a
+distance-weighted one, and ``w1 = 16 - w0``:
+
+- ``u = Reduce8(gx_0 + gx_1, 4)``
+- ``v = Reduce8(gy_0 + gy_1, 4)``
+- ``d = Reduce8(P_0[r][c] - P_1[r][c], 3)``
+- ``gdx = Reduce8(w0 gx_0 - w1 gx_1, 7)``
+- ``gdy = Reduce8(w0 gy_0 - w1 gy_1, 7)``
+- ``S = Clip3(-32768, 32767, Round2(w0 P_0 + w1 P_1, 3))``
+
+``u`` is about four times the horizontal slope in samples per sample, and
+``d`` about twice the difference in samples, so the offset below comes out in
+samples. The shifts keep ordinary textures well inside 8 bits.
+
+``S`` is the weighted prediction sum in the scale of ``P_0 + P_1``. The true
+sum needs 17 bits, so ``S`` saturates to 16 bits before it is stored. The
+saturation never changes an output. A sum above 32,767 gives a result above
+1,470 before the final clip, and one below -32,768 gives one below 0, for any
+refinement term.
+
+Least-squares sums
+~~~~~~~~~~~~~~~~~~
+
+Over the 64 samples of a subblock:
+
+- ``s_uu = sum u^2``, ``s_vv = sum v^2``, ``s_uv = sum u v``
+- ``s_ud = sum u d``, ``s_vd = sum v d``
+
+``s_uu`` and ``s_vv`` lie in 0 to 2^20, and the other three within
+-2^20 to 2^20.
+
+Solver
+~~~~~~
+
+The solver gives two offsets ``ox`` and ``oy`` per subblock, in 1/32 sample.
+
+1. Normalize. ``m`` is the largest of the five magnitudes, and
+   ``n = max(0, BitLength(m) - 14)``, where ``BitLength(0) = 0``. Each sum is
+   replaced by ``Round2Signed(s, n)``. The results ``a = s_uu``, ``b = s_uv``,
+   ``c = s_vv``, ``e = s_ud`` and ``f = s_vd`` lie within -16,384 to 16,384.
+2. Determinant and numerators:
+
+   - ``det = a c - b^2``
+   - ``nx = b f - c e``
+   - ``ny = b e - a f``
+
+3. A subblock with ``det <= 0`` gets ``ox = oy = 0``. Unrounded sums never give
+   a negative ``det``, but the rounding of step 1 can, for instance on a
+   straight edge.
+4. Divide as the standard's resolve divisor process does (section 7.11.3.7):
+   ``k = FloorLog2(det)``, ``e' = det - 2^k``,
+   ``f' = Round2(e', k - 8)`` when ``k > 8`` and ``e' << (8 - k)`` otherwise,
+   ``divFactor = Div_Lut[f']``.
+5. ``ox = Clip3(-32, 31, Round2Signed(nx divFactor, k + 9))`` and
+   ``oy = Clip3(-32, 31, Round2Signed(ny divFactor, k + 9))``.
+
+``Div_Lut`` is the standard's 257-entry table (section 7.11.3.7), equal to
+``round(2^22 / (256 + i))`` for ``i`` = 0 to 256. No entry is a tie. Its
+entries 0, 1, 2, 3, 128 and 256 are 16384, 16320, 16257, 16194, 10923 and
+8192. The step 5 shift is the table's 14 fraction bits plus ``k`` less the
+5 bits of the offset's fraction.
+
+An offset of 31 is just under one sample. With ``u`` and ``d`` scaled as
+above, ``ox ≈ -32 (s_vv s_ud - s_uv s_vd) / det``.
+
+Refined sample
+~~~~~~~~~~~~~~
+
+- ``R = Round2Signed(ox gdx + oy gdy, 2)``, within -2,048 to 2,048
+- ``out = Clip3(0, 1023, Round2(S + 16384 + R, 5))``
+
+With zero offsets an average block gives exactly the unrefined average below.
+A distance-weighted block with zero offsets rounds twice and can differ from
+the unrefined result by one.
+
+A column takes its subblock's offsets only if the subblock's last column is
+accepted at most 7 cycles after it, which always holds in a correct stream.
+Otherwise the column leaves with ``ox = oy = 0``. This happens after a gap
+inside a strip, which delays the subblock's last column, and for a subblock cut
+short by a new block, which is never solved.
+
+Blending without refinement
+---------------------------
+
+Every output is clipped with ``Clip3(0, 1023, ...)``. With ``x_i = P_i + 8192``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compound type
+     - Output before the clip
+   * - average
+     - ``Round2(x_0 + x_1, 5)``
+   * - distance-weighted
+     - ``Round2(w0 x_0 + w1 x_1, 8)``
+   * - wedge, difference-weighted
+     - ``Round2(m x_0 + (64 - m) x_1, 10)``
+   * - inter-intra
+     - ``Round2(m I + (64 - m) Q, 6)``
+
+``I`` is the intra sample and ``Q`` the inter sample on ``pred0_data``. These
+are the standard's rounding at 10-bit depth (sections 7.11.3.1 and 7.11.3.14,
+``InterPostRound = 4``). The inter-intra weight ``m`` applies to the intra
+sample.
+
+Weights
+-------
+
+Weights ``m`` lie in 0 to 64. Row ``i`` and column ``j`` count within the
+block, from its top-left sample.
+
+Wedge
+~~~~~
+
+A luma wedge block takes ``m = WedgeMask[W][H][wedge_sign][wedge_index][i][j]``
+of the standard's wedge mask process (section 7.11.3.11), built from the
+master ramps, the codebook and the sign flip of its initialization. A wedge
+inter-intra block uses ``wedge_sign = 0``, as the standard does.
+
+A chroma block takes the luma block's mask, ``2W`` x ``2H``, averaged over
+2 x 2 as the mask blend process does (section 7.11.3.14)::
+
+    m = Round2(M[2i][2j] + M[2i][2j+1] + M[2i+1][2j] + M[2i+1][2j+1], 2)
+
+The wedge mask is a function of position only, so the unit computes it again
+for each chroma block.
+
+Difference-weighted
+~~~~~~~~~~~~~~~~~~~
+
+A luma block takes, as in section 7.11.3.12 at 10-bit depth::
+
+    m = Clip3(0, 64, 38 + Round2(|P_0 - P_1|, 6) / 16)
+    m = 64 - m when mask_type is 1
+
+The weights of a luma block span 38 to 64, or 0 to 26 when inverted. A chroma
+block averages the luma weights as above, after the inversion, exactly as the
+standard does. Averaging first and inverting afterwards is wrong whenever the
+four weights sum to 2 modulo 4 (38, 38, 39, 39 gives 39, which inverts to 25,
+where the standard gives 26).
+
+The unit keeps the averages of the last difference-weighted luma block in the
+mask store, 32 x 32 entries of 5 bits at chroma resolution. An entry holds the
+average less its base, 38 for a normal mask and 0 for an inverted one, and the
+store keeps the block's mask type to select the base. A chroma
+difference-weighted block reads entry ``[i][j]`` and adds the base. The store
+keeps its content until the next difference-weighted luma block overwrites it.
+A core reset clears it to zero with a normal mask type.
+
+Inter-intra
+~~~~~~~~~~~
+
+Without wedge, the weights follow the standard's intra mode variant mask
+(section 7.11.3.13) at the plane's own block size, with
+``scale = 128 / max(W, H)`` and the standard's ``Ii_Weights_1d`` ramp:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``m``
+   * - DC
+     - 32
+   * - vertical
+     - ``Ii_Weights_1d[i scale]``
+   * - horizontal
+     - ``Ii_Weights_1d[j scale]``
+   * - smooth
+     - ``Ii_Weights_1d[min(i, j) scale]``
+
+With wedge inter-intra, the weights are the wedge weights above.
+
+Latency and throughput
+----------------------
+
+The unit never stalls. A column is sampled at a rising edge ``E`` of
+``clk_core``. Each output column (interior and not padding) is driven on
+``out_data`` from edge ``E + 30``, so the receiver samples it at ``E + 31``,
+whatever the block's mode, size or gaps. We call this a column latency of 31
+cycles, counted from the cycle in which the column is on the input ports to
+the cycle in which it is on ``out_data``. The subblock
+latency, from the cycle in which a subblock's last column is on the ports to
+the cycle in which its first output column is on ``out_data``, is 24 cycles in
+every mode. The requirement is 27 at most.
+
+.. list-table:: Stage budget (``LANES`` = 8)
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - port register, next column into the window
+     - 2
+   * - gradients, reduction to 8 bits
+     - 2
+   * - products and squares
+     - 2
+   * - column tree and subblock accumulator
+     - 2
+   * - solver
+     - 10
+   * - offset broadcast registers
+     - 1
+   * - refinement, weights, rounding, output register
+     - 5
+   * - total for a subblock's last column
+     - 24
+
+A 64 x 64 block is 8 strips of 66 columns, 528 cycles. The decoder's pipe needs
+778 M cycles per second for 8K at 120 frames per second with every block a
+64 x 64 compound block and 32 x 32 chroma, within the 1,125 M available. This
+holds for blocks of 16 x 16 and larger. Small blocks carry two border columns
+per strip, so a frame made only of 8 x 8 blocks needs about 1.37 G cycles per
+second, and 1.9 G once the 4-wide chroma blocks are padded to 8. Frames of
+16 x 8 or 8 x 16 blocks need 1.18 G and 1.24 G.
+
+``LANES`` sets the number of rows processed per cycle. The unit is built with
+``LANES`` = 8, one column per cycle. With 4 lanes a column would take two
+cycles, rows 0 to 3 then rows 4 to 7. Rows 4 to 7 then trail by a cycle through
+the trees, and the output column needs both halves, which adds three cycles.
+The subblock latency would be 27 with nothing kept for placement, and a 64 x 64
+block would take 1,056 cycles, so the throughput goal would have to be
+rewritten. The first synthesis chose 8 lanes (see the run records).
+
+Delay buffer
+~~~~~~~~~~~~
+
+Each column waits in a 64 x 256-bit buffer until its subblock's offsets are
+ready. The buffer is a fixed delay in cycles: its write and read addresses both
+advance in every cycle, and each entry carries its valid bit, so a gap never
+moves the latency. The read address trails the write address by a fixed count,
+so a read never meets a write on one address. Each row uses 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Bits 15:0
+     - Bits 23:16
+     - Bits 31:24
+   * - refined
+     - ``S``
+     - ``gdx``
+     - ``gdy``
+   * - other compound
+     - ``P_0``
+     - ``P_1[7:0]``
+     - ``P_1[15:8]``
+   * - inter-intra
+     - ``P_0``
+     - ``I[7:0]``
+     - ``I[9:8]`` in bits 25:24, zero above
+
+Resets
+------
+
+Each clock domain has its own reset. ``rst_core_n`` and ``rst_reg_n`` are
+asserted asynchronously and released through two-stage synchronizers.
+Registers behind them take the synchronized reset as a synchronous input.
+``scan_mode`` bypasses the reset synchronizers.
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` low clears the pipeline, the block state, the buffer pointers,
+the mask store, the configuration registers, the status bits and the counters.
+``out_valid`` is low from the first ``clk_core`` edge after the assertion.
+
+The decoder top releases ``rst_core_n`` synchronously to ``clk_core``, and the
+port is timed against the clock (recovery and removal at the synchronizer). If
+``rst_core_n`` is first sampled high at edge ``E1``, the first column that can
+be accepted is the one sampled at edge ``E3``. Columns before the first
+``pred_start`` after the release are dropped without counting an error.
+
+A register access that is pending during a core reset waits, and is performed
+and acknowledged after the core leaves reset. The register port's handshake
+and read data in the core domain are not cleared by a core reset, so an
+acknowledge that is already on its way keeps its read data.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+``rst_reg_n`` low clears only the register port's handshake, on both sides of
+the crossing. The core side takes it through its own synchronizer into
+``clk_core``. The pipeline, the configuration registers and the counters keep
+running.
+
+An access in flight when ``rst_reg_n`` falls may or may not take effect,
+depending on whether the core had already performed it. The requester holds
+``reg_req`` low during the reset, and repeats any access that was not
+acknowledged. ``reg_ack`` is low during and after the reset, so the requester's
+wait for ``reg_ack`` low before a new request is met at once.
+
+Protocol errors
+---------------
+
+Each error sets a sticky bit of the status register, and the error counter
+adds one in each cycle in which any error is found. The unit never stalls, and
+every accepted column leaves at the fixed latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Error
+     - Outcome
+   * - 0
+     - missing input: ``pred0_valid`` without ``pred1_valid`` in a compound
+       block, or without ``intra_valid`` on an interior column of an
+       inter-intra block
+     - the column is accepted, with the missing input's port value as it is
+   * - 1
+     - a column with no block: ``pred0_valid`` without ``pred_start`` after a
+       block has ended
+     - the column is dropped
+   * - 2
+     - a gap inside a strip, counted once in its first cycle
+     - the strip goes on with the next accepted column, and the column before
+       the gap is its own right neighbour
+   * - 3
+     - ``pred_start`` before the open block's last column
+     - the open block ends, its unfinished subblock leaves with zero offsets,
+       and the new block starts with this column
+   * - 4
+     - bad descriptor
+     - the block is processed as an unrefined average block
+
+Clocks, clock gating and scan
+-----------------------------
+
+``clk_core`` (889 ps) clocks the whole unit except the register port's side of
+the handshake, which ``clk_reg`` (4 ns, asynchronous) clocks. Both trees start
+at the middle of the south edge.
+
+Clock gates turn off the gradient, product and solver stages for blocks that
+are not refined, and every pipeline stage while it holds no valid data. The
+buffer's address counters and read port stay outside the valid-based gates.
+The gates' test enable is ``scan_en``.
+
+Full scan uses eight chains of about equal length. The ``clk_reg`` flops sit at
+the end of one chain behind a lockup latch. In the ``shift`` mode both clocks
+run at 10 ns with ``scan_en`` and ``scan_mode`` high.
+
+Floorplan
+---------
+
+The die is a 1.3:1 rectangle, wider than tall, sized for 54% utilization of
+the placed netlist with its scan flops and the four macros. The outline is
+fixed at RTL freeze. Data flows from west to east, and the lanes are horizontal
+bands with row 0 at the north.
+
+- The west third holds the port registers, the column window, the gradient
+  stage and the product array. Prediction pins are ordered by row, with the
+  ``pred0`` and ``pred1`` samples of one row side by side, so each lane's band
+  gets its own rows.
+- The five column trees converge on the solver in the middle band, and the
+  offsets fan out east from there through the per-lane broadcast registers.
+- The buffer macros stand in two back-to-back pairs, one on the north edge
+  (rows 0 to 3) and one on the south edge (rows 4 to 7), just east of the
+  center and flush with the core edge. A macro's pins all lie on one short
+  edge, so the west macro of a pair faces west (R0) and the east one faces east
+  (MY).
+- The mask store sits east of the center beside the blend lanes, and the mask
+  generator, blend lanes and output registers fill the east third in the order
+  of the output pins.
+- Intra pins are on the west half of the north edge. The register port and the
+  scan and reset pins are on the south edge, with ``clk_core`` at its middle.
+
+Signals use M1 to M7. One M7 track in three is kept free over the whole block
+by routing obstructions, for the decoder top's reference-fetch bus, and the
+LEF shows those tracks free. The power grid has rails on M1 and M2, straps on
+M5 and M6, and the top straps and block pins on M8 and M9. M7 carries no supply
+wire, only via landings off the reserved tracks. Static IR drop stays within
+3% per rail with 2 mW per macro.
+
+Clocking
+--------
+
+``clk_core`` and ``clk_reg`` are built as balanced trees from the middle of the
+south edge. The buffer macros' clock pins hang on the register tree, not on a
+separate macro tree, so that the macros are clocked with their flops. Gated
+branches are balanced against free ones. Port registers on all four edges stay
+within 30 ps of the mean clock arrival, which the port budgets are counted
+from.
