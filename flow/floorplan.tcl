@@ -1,0 +1,179 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage netlist
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# OUTLINE
+# Utilization counts every cell at the size it will have after the scan swap, and the four macros.
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set db [ord::get_db]
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^(DFFHQNx[123])_(ASAP7_75t_\w+)$} $name -> base suffix]} {
+        set master [$db findMaster "[dict get $scan_twin $base]_$suffix"]
+    }
+    set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set utilization 0.54
+set aspect 1.3
+set row_height 0.270
+set site_width 0.054
+set core_margin 1.08
+
+set core_area [expr {$netlist_area / $utilization}]
+set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set sites [expr {int(round(($aspect * $die_height - 2 * $core_margin) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "outline: netlist %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $netlist_area $core_width $core_height $die_width $die_height]
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+set core_mid_x [expr {($core_lx + $core_ux) / 2}]
+
+# BUFFER MACROS
+# Macro k holds rows 2k and 2k+1, so the first pair sits on the north edge with rows 0 to 3 and the second on the
+# south edge. The pins of a macro lie on its west side: the west macro keeps R0 and the east one is mirrored to
+# face east, so each pair stands back to back just east of the solver.
+set macros [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    $inst getName
+}]]
+if {[llength $macros] != 4} {
+    error "floorplan: expected 4 buffer macros, found [llength $macros]"
+}
+
+set macro_master [$db findMaster fakeregfile_64x64]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set pair_west [expr {$core_lx + round(($core_mid_x + 4.0 - $core_lx) / $site_width) * $site_width}]
+
+foreach name $macros {x_step y orientation} [list \
+    0 [expr {$core_uy - $macro_height}] R0 \
+    1 [expr {$core_uy - $macro_height}] MY \
+    0 $core_ly R0 \
+    1 $core_ly MY] {
+    set x [expr {$pair_west + $x_step * $macro_width}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# PINS
+# Prediction samples go west in row order from the north, sample s of pred0 beside sample s of pred1, each
+# sample in its own band so that each lane's wires stay in its rows. Block controls take the band above them.
+set pin_pitch 0.192
+
+proc place_column {ports layer x y_top pitch} {
+    set y $y_top
+    foreach port $ports {
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y - $pitch}]
+    }
+}
+
+proc place_row {ports layer x_left y pitch} {
+    set x $x_left
+    foreach port $ports {
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+}
+
+proc bits {name first last} {
+    set result {}
+    for {set i $first} {$i <= $last} {incr i} {
+        lappend result "$name\[$i\]"
+    }
+    return $result
+}
+
+set west_bands 11
+set band [expr {$core_height / $west_bands}]
+set controls [concat pred_start pred0_valid pred1_valid [bits pred_desc 0 47]]
+place_column $controls M4 0 [expr {$core_uy - 0.5}] [expr {$pin_pitch / 2}]
+for {set sample 0} {$sample < 10} {incr sample} {
+    set ports {}
+    for {set bit [expr {16 * $sample}]} {$bit < 16 * $sample + 16} {incr bit} {
+        lappend ports "pred0_data\[$bit\]" "pred1_data\[$bit\]"
+    }
+    place_column $ports M4 0 [expr {$core_uy - ($sample + 1) * $band - 0.5}] $pin_pitch
+}
+
+# Intra samples enter on the west half of the north edge, row 0 first from the west.
+place_row [concat intra_valid [bits intra_data 0 79]] M5 [expr {$core_lx + 4.0}] $die_height $pin_pitch
+
+# Output samples leave east in row order from the north.
+set east_bands 9
+set band [expr {$core_height / $east_bands}]
+place_column {out_valid out_start} M4 $die_width [expr {$core_uy - 0.5}] $pin_pitch
+for {set row 0} {$row < 8} {incr row} {
+    place_column [bits out_data [expr {10 * $row}] [expr {10 * $row + 9}]] M4 $die_width \
+        [expr {$core_uy - ($row + 1) * $band - 0.5}] $pin_pitch
+}
+
+# Register port in the south-west corner, then scan, then the clocks and resets with clk_core at the middle.
+set register_port [concat rst_reg_n clk_reg reg_req reg_write [bits reg_addr 0 5] [bits reg_wdata 0 31] reg_ack \
+    [bits reg_rdata 0 31]]
+set scan [concat scan_mode scan_en [bits scan_in 0 7] [bits scan_out 0 7]]
+set register_start [expr {$core_lx + 4.0}]
+set scan_start [expr {$register_start + [llength $register_port] * $pin_pitch + 2.0}]
+place_row $register_port M5 $register_start 0 $pin_pitch
+place_row $scan M5 $scan_start 0 $pin_pitch
+place_pin -pin_name clk_core -layer M5 -location [list $core_mid_x 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$core_mid_x - 2.0}] 0] -force_to_die_boundary
+
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} {
+    error "floorplan: ports without a place: $unplaced"
+}
+
+# SCAN FLOPS
+set scan_step swap
+source $flow_dir/scan.tcl
+
+# TAPS
+# Rows stop 2 um short of a macro's pin side and 1 row short of its other sides.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2.0 \
+    -halo_width_y 0.27
+
+source $flow_dir/power_grid.tcl
+
+# RESERVED M7 TRACKS
+# Every third M7 track stays free over the whole block for the decoder top's reference-fetch bus. A blockage of
+# wire width on the track keeps the block's own wires at their spacing from it. The grid goes in first, since its
+# generator leaves out any via stack that meets a blockage.
+set m7 [$tech findLayer M7]
+set grid [$block findTrackGrid $m7]
+set reserved [lmap {x free1 free2} [$grid getGridX] {set x}]
+set half_width [expr {[$m7 getWidth] / 2}]
+set die [$block getDieArea]
+foreach x $reserved {
+    if {$x eq ""} continue
+    odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
+}
+puts "floorplan: [llength $reserved] M7 tracks reserved"
+
+save_stage floorplan
+write_def $out/floorplan.def

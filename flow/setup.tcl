@@ -1,0 +1,72 @@
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set out $::env(FLOW_OUT)
+set sdc_file $::env(SDC_FILE)
+
+set_thread_count $::env(NUM_THREADS)
+
+# LIBRARIES
+# Slow corner for setup, fast corner for hold. The buffer macro has a typical view only, used at both.
+define_corners ss ff
+
+set lib_dir $platform/lib/NLDM
+foreach {corner pvt} {ss SS ff FF} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+
+set lef_files [list \
+    $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/fakeregfile_64x64.lef]
+
+# Cells that crowd the lowest metal, and scan and gate cells that only the scan step puts in.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICGx*DC*}
+
+# STAGES
+# A stage starts from the netlist (floorplan) or from the database of the stage before.
+proc load_stage {stage} {
+    global out lef_files sdc_file platform dont_use
+    if {$stage eq "netlist"} {
+        foreach lef $lef_files {
+            read_lef $lef
+        }
+        read_verilog $::env(NETLIST)
+        link_design cpb
+    } else {
+        read_db $out/$stage.odb
+    }
+    if {![info exists ::sdc_mode]} {
+        set ::sdc_mode implement
+    }
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+}
+
+proc save_stage {stage} {
+    global out
+    write_db $out/$stage.odb
+}
+
+proc report_stage {stage} {
+    global out
+    set report $out/$stage.timing.txt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+    report_worst_slack -max -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_tns -digits 1 >> $report
+    report_design_area >> $report
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "%s: setup %.1f ps, hold %.1f ps" $stage $setup $hold]
+}

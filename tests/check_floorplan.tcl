@@ -1,0 +1,309 @@
+# Holds the placed design to the floorplan and scan targets. Run in openroad; CHECK_DEF names another DEF.
+
+set platform $::env(PLATFORM_DIR)
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_OUT)/place.def"}]
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef} {
+    read_lef $platform/lef/$lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc expect {condition message} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "pass  $message"
+    } else {
+        puts "FAIL  $message"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# OUTLINE AND UTILIZATION
+set aspect [expr {$die_width / $die_height}]
+expect {abs($aspect - 1.3) < 0.005} [format "outline %.3f x %.3f um, aspect %.4f" $die_width $die_height $aspect]
+
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        lappend macros $inst
+    }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
+expect {$utilization >= 50 && $utilization <= 65} [format "utilization %.1f%% (54%% at the floorplan, repair on top)" $utilization]
+
+# MACROS
+set macros [lmap pair [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]] {lindex $pair 1}]
+expect {[llength $macros] == 4} "four buffer macros"
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst $macros orientation {R0 MY R0 MY} edge {north north south south} {
+    set box [$inst getBBox]
+    expect {[$inst getOrient] eq $orientation} "[$inst getName] is $orientation"
+    if {$edge eq "north"} {
+        expect {[$box yMax] == [$core yMax]} "[$inst getName] flush with the north core edge"
+    } else {
+        expect {[$box yMin] == [$core yMin]} "[$inst getName] flush with the south core edge"
+    }
+    expect {[$box xMin] > $centre_x && [$box xMin] < $centre_x + 0.2 * [$core dx]} "[$inst getName] just east of centre"
+}
+foreach {west east} $macros {
+    expect {[[$west getBBox] xMax] == [[$east getBBox] xMin]} "[$west getName] and [$east getName] back to back"
+}
+
+# Keep-out: no standard cell within 2 um of a macro's pin side or one row of its other sides.
+foreach macro $macros {
+    set box [$macro getBBox]
+    set margin_x [expr {2.0 * $dbu}]
+    set margin_y [expr {0.27 * $dbu}]
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] > [$box xMin] - $margin_x && [$cell xMin] < [$box xMax] + $margin_x &&
+            [$cell yMax] > [$box yMin] - $margin_y && [$cell yMin] < [$box yMax] + $margin_y} {
+            incr intruders
+        }
+    }
+    expect {$intruders == 0} "keep-out around [$macro getName] ($intruders cells inside)"
+}
+
+# PINS
+proc pin_box {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return {}
+}
+
+proc side {name} {
+    global die
+    lassign [pin_box $name] x0 y0 x1 y1
+    if {$x0 == [$die xMin]} { return west }
+    if {$x1 == [$die xMax]} { return east }
+    if {$y0 == [$die yMin]} { return south }
+    if {$y1 == [$die yMax]} { return north }
+    return none
+}
+
+set wrong {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    switch -glob $name {
+        pred* { set want west }
+        intra* { set want north }
+        out* { set want east }
+        default { set want south }
+    }
+    if {[side $name] ne $want} {
+        lappend wrong "$name ([side $name], not $want)"
+    }
+    if {$want eq "north" && [lindex [pin_box $name] 2] > ([$die xMin] + [$die xMax]) / 2} {
+        lappend wrong "$name (east half of the north edge)"
+    }
+}
+expect {[llength $wrong] == 0} "pin sides [lrange $wrong 0 4]"
+
+lassign [pin_box clk_core] x0 y0 x1 y1
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+expect {abs(($x0 + $x1) / 2 - $middle) < 0.05 * [$die dx]} "clk_core at the middle of the south edge"
+
+# Prediction samples from the north in row order, pred0 and pred1 of one sample side by side.
+set order_faults 0
+set previous_y ""
+for {set bit 0} {$bit < 160} {incr bit} {
+    set y0 [lindex [pin_box "pred0_data\[$bit\]"] 1]
+    set y1 [lindex [pin_box "pred1_data\[$bit\]"] 1]
+    if {abs($y0 - $y1) > 0.5 * $dbu} { incr order_faults }
+    if {$previous_y ne "" && $y0 > $previous_y} { incr order_faults }
+    set previous_y $y1
+}
+expect {$order_faults == 0} "prediction pins in row order, pairs side by side ($order_faults faults)"
+
+set previous_y ""
+set order_faults 0
+for {set bit 0} {$bit < 80} {incr bit} {
+    set y [lindex [pin_box "out_data\[$bit\]"] 1]
+    if {$previous_y ne "" && $y > $previous_y} { incr order_faults }
+    set previous_y $y
+}
+expect {$order_faults == 0} "output pins in row order ($order_faults faults)"
+
+# SCAN CHAINS
+proc clock_port {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+    if {[string match DFFHQN* [[$inst getMaster] getName]]} { incr plain_flops }
+}
+expect {$plain_flops == 0} "every flop without a reset pin is a scan flop ($plain_flops left)"
+
+# The next stage of a chain behind a net: a scan input, a lockup latch or a scan output, through the buffers and
+# inverters that port buffering and repair put in.
+proc scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return "port:[$bterm getName]" }
+        }
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+                return $inst
+            }
+            if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set lengths {}
+set visited 0
+set lockups 0
+set chain_faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set domain clk_core
+    while {1} {
+        set next [scan_successor $net]
+        if {$next eq "" || [string match port:* $next]} break
+        if {[string match DLL* [[$next getMaster] getName]]} {
+            incr lockups
+            set domain clk_reg
+            set net [[$next findITerm Q] getNet]
+            continue
+        }
+        set clock [clock_port [[$next findITerm CLK] getNet]]
+        if {$clock ne $domain} {
+            lappend chain_faults "chain $chain: [$next getName] on $clock after a $domain stage without a lockup"
+            set domain $clock
+        }
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    if {$next ne "port:scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    }
+    lappend lengths $length
+    incr visited $length
+}
+expect {[llength $chain_faults] == 0} "chains run from scan_in to scan_out with lockups at clock changes [lrange $chain_faults 0 2]"
+expect {$visited == $scan_flops} "chains hold all $scan_flops scan flops ($visited)"
+expect {$lockups == 1} "one lockup latch ($lockups)"
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+expect {$longest - $shortest <= 0.02 * $longest} "chain lengths equal within 2% ($lengths)"
+
+# ROUTING LAYERS AND RESERVED TRACKS
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer M7]
+set grid_x [[$block findTrackGrid $m7] getGridX]
+set reserved [lmap {x free1 free2} $grid_x {set x}]
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7} continue
+    if {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+        lappend blocked [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+set missing 0
+foreach x $reserved {
+    if {$x ni $blocked} { incr missing }
+}
+expect {$missing == 0 && [llength $reserved] == [llength $blocked]} \
+    "every third M7 track blocked over the die ([llength $blocked] of [llength $reserved], $missing missing)"
+
+# No supply shape on M7 may come within spacing of a reserved track.
+set spacing [$m7 getSpacing]
+set half [expr {[$m7 getWidth] / 2}]
+set supply_faults 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set shapes {}
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} continue
+                foreach shape [$via getBoxes] {
+                    if {[$shape getTechLayer] eq $m7} {
+                        lappend shapes [expr {[$box xMin] + ([$box xMax] - [$box xMin]) / 2 + [$shape xMin]}] \
+                            [expr {[$box xMin] + ([$box xMax] - [$box xMin]) / 2 + [$shape xMax]}]
+                    }
+                }
+            } elseif {[$box getTechLayer] eq $m7} {
+                lappend shapes [$box xMin] [$box xMax]
+            }
+            foreach {x0 x1} $shapes {
+                foreach x $reserved {
+                    if {$x1 > $x - $half - $spacing && $x0 < $x + $half + $spacing} {
+                        incr supply_faults
+                    }
+                }
+            }
+        }
+    }
+}
+expect {$supply_faults == 0} "M7 supply landings keep off the reserved tracks ($supply_faults too near)"
+
+# Signal wires, where routed, stay on M1 to M7.
+set high 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach layer {M8 M9 Pad} {
+        if {[$wire getLength] > 0 && [string first $layer [odb::dbWireDecoder_getLayers $wire]] >= 0} { incr high }
+    }
+}
+expect {$high == 0} "no signal wire above M7"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
