@@ -565,6 +565,19 @@ def run_register_reset():
     return stream
 
 
+def offset_image(image, difference):
+    return [[model.clip3(P_LOW, P_HIGH, value + difference()) for value in row] for row in image]
+
+
+def moving_subblock(rng):
+    # one 8x8 subblock whose offsets are both far from zero
+    while True:
+        image0, image1 = texture(rng, 8, 8, motion=1.0, amplitude=600)
+        offset_x, offset_y = model.solve_offsets(strip_sums(image0, image1))
+        if min(abs(offset_x), abs(offset_y)) >= 12:
+            return image0, image1
+
+
 def run_errors():
     stream = Stream(10, junk_idle=True)
     rng = stream.rng
@@ -633,6 +646,32 @@ def run_errors():
         image0, image1, _ = block_images(rng, LUMA, block.width, block.height, AVERAGE)
         stream.block(descriptor, image0, image1)
         stream.idle(rng.randint(0, 2))
+
+    # 3: luma mask cut in its second strip after chroma column 20, so column 21 keeps the old entries
+    image0, _ = texture(rng, 16, 64, amplitude=200)
+    stream.block(encode_descriptor(width=64, height=16, compound=DIFFERENCE), image0,
+                 offset_image(image0, lambda: 12800))
+    image0, _ = texture(rng, 16, 64, amplitude=200)
+    lines = stream.block(encode_descriptor(width=64, height=16, compound=DIFFERENCE), image0,
+                         offset_image(image0, lambda: rng.randint(-2000, 2000)))
+    del stream.cycles[lines[1][43]:]
+    stream.simple(CB, 32, 16, DIFFERENCE, style="noise")
+    stream.idle(3)
+
+    # 3: solved subblock, then forty refined blocks cut after one column, so subblock tags come round
+    image0, image1 = moving_subblock(rng)
+    stream.block(encode_descriptor(width=8, height=8, refine=1), image0, image1)
+    stream.stale_offsets = model.solve_offsets(strip_sums(image0, image1))
+    stream.stale_lines = []
+    for _ in range(40):
+        lines = stream.simple(LUMA, rng.choice(REFINE_SIZES[:3]), rng.choice(REFINE_SIZES[:3]),
+                              rng.choice((AVERAGE, DISTANCE)), style="noise", refine=1,
+                              weight=rng.randint(0, 15))
+        del stream.cycles[lines[0][2]:]
+        stream.stale_lines.append(lines[0][1])
+    for _ in range(3):
+        stream.simple(LUMA, 16, 8, rng.choice((AVERAGE, DISTANCE)), refine=1,
+                      weight=rng.randint(0, 15))
     stream.idle(40)
     return stream
 
@@ -721,6 +760,16 @@ def check_errors(stream, result):
         found = sum(1 for errors in result.errors if errors >> bit & 1)
         if found < 2:
             raise RuntimeError(f"errors run: error {bit} found {found} times")
+
+    # every column of an unsolved subblock must show stale offsets at its output
+    offset_x, offset_y = stream.stale_offsets
+    for line in stream.stale_lines:
+        samples = model.column_gradients(result.columns[line])
+        stale = [model.refined_sample(sample.s, sample.gdx, sample.gdy, offset_x, offset_y)
+                 for sample in samples]
+        clean = [model.refined_sample(sample.s, sample.gdx, sample.gdy, 0, 0) for sample in samples]
+        if stale == clean:
+            raise RuntimeError(f"errors run: stale offsets leave the column of line {line} as it is")
 
 
 def check_resets(stream, result):
