@@ -11,26 +11,14 @@ ROUTER = laypnr -exit
 
 # SIMULATION
 SIMULATOR = poppy sim
+# Netlists run in four states on the cells' functions, without their timing, from an option file of cell models.
+NETLIST_SIMULATOR = poppy sim -nospecify --threads 4 -f
 
 # EQUIVALENCE
-# The job proves the synthesized netlist against the RTL in functional mode, scan held off.
-EQUIVALENCE = eqcheck --threads $(NUM_THREADS) --config
-
-define equivalence_job
-input_paths: [$(abspath $(SYNTH_DIR))/reference.v, $(abspath $(SYNTH_DIR))/cpb.v]
-verilog_design1_top: cpb
-verilog_design2_top: cpb
-liberty_files: [$(LIBERTY_LIST)]
-clock: [clk_core, clk_reg]
-constants: {scan_en: 0, scan_mode: 0}
-control_rule: off
-report_json: $(abspath $(SYNTH_DIR))/equivalence.json
-endef
-export equivalence_job
+# The job proves a netlist against the RTL in functional mode, scan held off: tools/equivalence.sh NETLIST STAGES OUT.
+EQUIVALENCE = tools/equivalence.sh
 
 # PICTURE AND GDS
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 GDS_MERGE = klayout -zz -r
 
-# The reference for equivalence is the RTL as read, with the buffer macro as a box.
-REFERENCE = gatesyn ref --top cpb --blackbox fakeregfile_64x64
