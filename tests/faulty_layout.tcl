@@ -1,0 +1,54 @@
+# Writes a copy of a layout with one fault that check_fanout.tcl or check_slvt.tcl must find. Run in openroad with
+# CHECK_DEF naming the layout, FAULT set to fanout or slvt and FAULTY_DEF naming the copy.
+
+set platform $::env(PLATFORM_DIR)
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef} {
+    read_lef $platform/lef/$lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# FANOUT
+# One offset register gets 30 more gate inputs on its output net.
+if {$::env(FAULT) eq "fanout"} {
+    set register ""
+    foreach inst [$block getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq {offset_broadcast.offset_x[0]$_DFF_P_}} {
+            set register $inst
+        }
+    }
+    if {$register eq ""} {
+        error "faulty_layout: no offset_broadcast.offset_x\[0\] register"
+    }
+    set net [[$register findITerm QN] getNet]
+    set gate [$db findMaster NAND2xp33_ASAP7_75t_R]
+    for {set load 0} {$load < 30} {incr load} {
+        set inst [odb::dbInst_create $block $gate "extra_load_$load"]
+        $inst setLocation {*}[$register getLocation]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+    }
+    puts "faulty_layout: [$register getName] drives 30 more gate inputs"
+}
+
+# SLVT
+# Every other RVT cell becomes its SLVT twin.
+if {$::env(FAULT) eq "slvt"} {
+    set swapped 0
+    set turn 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_R$} $name -> cell] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+        if {[incr turn] % 2} continue
+        set twin [$db findMaster "${cell}_ASAP7_75t_SL"]
+        if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+            incr swapped
+        }
+    }
+    puts "faulty_layout: $swapped RVT cells swapped to SLVT"
+}
+
+write_def $::env(FAULTY_DEF)
