@@ -1,4 +1,5 @@
-# Holds the offset broadcast and per-lane mode registers to 24 loads. Run in openroad with CHECK_DEF naming the layout.
+# Holds the offset broadcast, the mode and position copies and their sources to 24 loads. Run in openroad with
+# CHECK_DEF naming the layout.
 
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CHECK_DEF)
@@ -11,12 +12,16 @@ read_def $def_file
 set block [ord::get_db_block]
 set limit 24
 
-# Eight lanes: valid, tag, x and y offsets (1 + 5 + 6 + 6 bits) and 13 mode bits per lane. The solver's offsets
-# and the last shared mode stage feed one copy in every lane.
+# Eight lanes, each with its own valid, tag, x and y offsets (1 + 5 + 6 + 6 bits). Every register that copies a
+# block mode or the column position for a lane or a group of loads has "copies" in its name. The sources are the
+# shared registers that load the copies: the solver's offsets and the last shared stage of each mode field.
 set groups {
     offset {{offset_broadcast.offset_*} 144}
-    mode {{blend_copies.stages*.data*} 104}
-    source {{solver.ox* solver.oy* blend_line.stages?1?.data*} 25}
+    copies {{*copies*} 1148}
+    source {{solver.ox* solver.oy* blend_line.stages?1?.data* rows_line.stages?5?.data*
+             mode_front_line.stages?0?.data?3[5-7]?* control_front_line.stages?3?.data?3?*
+             mask_generator.*_s24* mask_generator.wedge_s25* mask_generator.difference_s25*
+             mask_generator.mask_type_s25* mask_generator.mask_type_s27*} 75}
 }
 
 # Loads of a net: every input pin and output port behind it, counted through buffers and inverters, so that

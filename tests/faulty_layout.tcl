@@ -12,26 +12,29 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # FANOUT
-# One offset register gets 30 more gate inputs on its output net.
+# One offset register and one mode copy get 30 more gate inputs each on their output nets.
 if {$::env(FAULT) eq "fanout"} {
-    set register ""
-    foreach inst [$block getInsts] {
-        if {[string map {\\ ""} [$inst getName]] eq {offset_broadcast.offset_x[0]$_DFF_P_}} {
-            set register $inst
-        }
-    }
-    if {$register eq ""} {
-        error "faulty_layout: no offset_broadcast.offset_x\[0\] register"
-    }
-    set net [[$register findITerm QN] getNet]
     set gate [$db findMaster NAND2xp33_ASAP7_75t_R]
-    for {set load 0} {$load < 30} {incr load} {
-        set inst [odb::dbInst_create $block $gate "extra_load_$load"]
-        $inst setLocation {*}[$register getLocation]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
+    set added 0
+    foreach wanted {{offset_broadcast.offset_x[0]} {mask_generator.chroma_copies_s25[0]}} {
+        set register ""
+        foreach inst [$block getInsts] {
+            if {[lindex [split [string map {\\ ""} [$inst getName]] $] 0] eq $wanted} {
+                set register $inst
+            }
+        }
+        if {$register eq ""} {
+            error "faulty_layout: no register $wanted"
+        }
+        set net [[$register findITerm QN] getNet]
+        for {set load 0} {$load < 30} {incr load} {
+            set inst [odb::dbInst_create $block $gate "extra_load_[incr added]"]
+            $inst setLocation {*}[$register getLocation]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+        }
+        puts "faulty_layout: [$register getName] drives 30 more gate inputs"
     }
-    puts "faulty_layout: [$register getName] drives 30 more gate inputs"
 }
 
 # SLVT
