@@ -83,10 +83,13 @@ set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # The two clocks are asynchronous outside shift. Every crossing meets a two-stage synchronizer or is data held
 # stable under a synchronized qualifier, so each keeps a bound of one core period in place of a cut, and loses
-# its hold check.
+# its hold check. The layout flow keeps the hold checks between the clocks, since shift times them with both
+# clocks from the tester, and they must be repaired before sign-off.
 if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
+}
+if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 }

@@ -14,9 +14,9 @@ if {$finish_step eq "picture"} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Instances/*" visible true
-    save_image -resolution 0.1 $out/cpb.png
+    save_image -width 400 $out/cpb.png
     gui::hide
-    return
+    exit
 }
 
 set ::clock_tree_built 1
@@ -28,10 +28,10 @@ if {$finish_step eq "timing"} {
     set ::sdc_mode func
     load_stage eco
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -for_timing -ext_model_file $rules
     set view_corner $::env(VIEW_CORNER)
     write_timing_model -corner $view_corner -library_name cpb_$view_corner $out/cpb_$view_corner.lib
-    return
+    exit
 }
 
 # VIEWS
@@ -42,11 +42,72 @@ set_propagated_clock [all_clocks]
 write_def $out/final.def
 write_verilog $out/cpb.v
 write_sdc $out/cpb.sdc
+
+# The kit has one set of extraction rules, so both corners' SPEF come from one extraction.
 extract_parasitics -ext_model_file $rules
 foreach corner {ss ff} {
-    write_spef -corner $corner $out/cpb_$corner.spef
+    write_spef $out/cpb_$corner.spef
+    read_spef -corner $corner $out/cpb_$corner.spef
 }
 
-# The abstract keeps the reserved M7 tracks open, since only the block's own shapes are blocked.
+# ABSTRACT
+# The abstract writer merges the block's M7 shapes, the routing obstructions among them, into one blockage over
+# the die. M7 is written anew: blocked between the reserved tracks, and open on each reserved track and its
+# spacing, so that the top sees the tracks that it may use.
 write_abstract_lef $out/cpb.lef
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set reserved [lmap {x free1 free2} [[$block findTrackGrid $m7] getGridX] {set x}]
+set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set die [$block getDieArea]
+
+set edges [list [$die xMin]]
+foreach x $reserved {
+    if {$x eq ""} continue
+    lappend edges [expr {$x - $clearance}] [expr {$x + $clearance}]
+}
+lappend edges [$die xMax]
+set m7_rects {}
+foreach {left right} $edges {
+    if {$right > $left} {
+        lappend m7_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
+            [expr {double([$die yMin]) / $dbu}] [expr {double($right) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+}
+
+set file [open $out/cpb.lef]
+set lines [split [read $file] "\n"]
+close $file
+set written {}
+set layer ""
+set in_obstruction 0
+set m7_written 0
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        lappend written $line
+        if {$layer eq "M7"} {
+            lappend written {*}$m7_rects
+            set m7_written 1
+        }
+        continue
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        if {!$m7_written} {
+            lappend written "    LAYER M7 ;" {*}$m7_rects
+            set m7_written 1
+        }
+        set in_obstruction 0
+        set layer ""
+    }
+    if {$in_obstruction && $layer eq "M7" && [regexp {^\s*RECT} $line]} continue
+    lappend written $line
+}
+set file [open $out/cpb.lef w]
+puts -nonewline $file [join $written "\n"]
+close $file
+puts "finish: M7 of the abstract open on [llength $reserved] reserved tracks, blocked in [llength $m7_rects] strips"
+
 report_stage final

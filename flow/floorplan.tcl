@@ -50,7 +50,8 @@ set core_mid_x [expr {($core_lx + $core_ux) / 2}]
 # BUFFER MACROS
 # Macro k holds rows 2k and 2k+1, so the first pair sits on the north edge with rows 0 to 3 and the second on the
 # south edge. The pins of a macro lie on its west side: the west macro keeps R0 and the east one is mirrored to
-# face east, so each pair stands back to back just east of the solver.
+# face east, so each pair stands back to back just east of the solver. The placer moves each macro by the few nm
+# that bring its pins onto the routing tracks, without which the router finds no access to them.
 set macros [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
     $inst getName
@@ -62,6 +63,7 @@ if {[llength $macros] != 4} {
 set macro_master [$db findMaster fakeregfile_64x64]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 set pair_west [expr {$core_lx + round(($core_mid_x + 4.0 - $core_lx) / $site_width) * $site_width}]
 
 foreach name $macros {x_step y orientation} [list \
@@ -70,8 +72,17 @@ foreach name $macros {x_step y orientation} [list \
     0 $core_ly R0 \
     1 $core_ly MY] {
     set x [expr {$pair_west + $x_step * $macro_width}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    [$block findInst $name] setPlacementStatus FIRM
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set inst [$block findInst $name]
+    # The placer rounds up onto the track grid, so a macro that ends past the core edge goes one track lower.
+    if {[[$inst getBBox] yMax] > round($core_uy * $dbu)} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x [expr {$y - $m4_pitch}]] -orientation $orientation
+    }
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] placed_x placed_y
+    puts [format "floorplan: %s %s at %.3f %.3f" $name $orientation [expr {double($placed_x) / $dbu}] \
+        [expr {double($placed_y) / $dbu}]]
 }
 
 # PINS

@@ -8,18 +8,24 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $out/route.congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $out/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-detailed_placement
+report_stage global_route
+
+# REPAIR ON GLOBAL ROUTES
+# The session of edits opens before the repairs, so that every net they touch is routed again at its end.
 global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route_repaired
 
 # FILL AND DETAILED ROUTE
-# Decap and filler cells go in before the wires, so they are routed around.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells go in before the wires, so they are routed around.
+filler_placement $fillers
 global_connect
 detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 check_placement -verbose

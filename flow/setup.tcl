@@ -6,11 +6,16 @@ set sdc_file $::env(SDC_FILE)
 set_thread_count $::env(NUM_THREADS)
 
 # LIBRARIES
-# Slow corner for setup, fast corner for hold. The buffer macro has a typical view only, used at both.
-define_corners ss ff
+# Slow corner for setup, fast corner for hold. The buffer macro has a typical view only, used at both. A timing
+# view is written in a session that holds its own corner alone, so that no delay of the other corner leaks in.
+set corners {ss SS ff FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corners]
 
 set lib_dir $platform/lib/NLDM
-foreach {corner pvt} {ss SS ff FF} {
+foreach {corner pvt} $corners {
     foreach vt {LVT RVT SLVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
@@ -30,6 +35,12 @@ set lef_files [list \
 
 # Cells that crowd the lowest metal, and scan and gate cells that only the scan step puts in.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICGx*DC*}
+
+# Filler cells in every threshold flavour, since each flavour has its own implant layer and a row mixes them.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # STAGES
 # A stage starts from the netlist (floorplan) or from the database of the stage before.
