@@ -19,7 +19,7 @@ export SYNTH_DIR := $(abspath $(SYNTH_DIR))
 export NETLIST := $(abspath $(SYNTH_DIR)/cpb.v)
 export RTL_FILES := $(abspath $(RTL))
 
-.PHONY: all synth floorplan place cts route eco finish signoff early ci check equiv cases FORCE
+.PHONY: all synth floorplan place cts route eco finish signoff early check equiv cases FORCE
 all: finish
 
 # STAMPS
@@ -86,19 +86,119 @@ check: $(FLOW_DIR)/place.odb
 	openroad -no_init -exit tests/check_floorplan.tcl
 
 early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
-
-ci: place check early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early
 
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG)
 
-equiv: $(SYNTH_DIR)/cpb.v
-	$(REFERENCE) -o $(SYNTH_DIR)/reference.v $(RTL)
-	echo "$$equivalence_job" > $(SYNTH_DIR)/equivalence.yaml
-	$(EQUIVALENCE) $(SYNTH_DIR)/equivalence.yaml
+# The placed netlist, scan stitched and repaired, against the RTL.
+equiv: $(FLOW_DIR)/place.odb
+	$(EQUIVALENCE) $(FLOW_DIR)/place.v $(SYNTH_DIR)/stages $(BUILD)/equiv
 
 cases:
 	python3 model/generate_cases.py
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# make test is the project's test command: the model's unit tests, the bench vectors against their generator, the
+# bench, coverage and mutants by the sign-off command, the flow through global placement with its checks, the
+# early sign-off of the placed design and equivalence of the placed netlist with the RTL.
+.PHONY: test model-test cases-check function
+test:
+	tests/run_checks.sh model-test cases-check +function place check early equiv project-checks
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+cases-check:
+	python3 model/generate_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
+
+# PROJECT CHECKS
+# Checks that the sign-off command does not make, run after it. Each prints one line and keeps its output in
+# build/checks. The layout checks take the final layout once it exists, the placed one before.
+.PHONY: project-checks scan-flush x-check fanout slvt check-faults
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CELL_LIST := $(CHECKS)/cells/cells.f
+LAYOUT_DEF = $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/place.def)
+LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/cpb.v) $(FLOW_DIR)/place.v)
+SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
+
+project-checks:
+	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt
+
+# The kit models its RVT cells only. The LVT and SLVT cells get copies under their own names, without the
+# primitives that the RVT files define already.
+$(CELL_LIST): $(wildcard $(CELL_MODELS)/*.v)
+	@mkdir -p $(@D)
+	@for threshold in L SL; do \
+	    for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $$model \
+	            | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' \
+	            > $(@D)/$$(basename $$model .v)_$$threshold.v; \
+	    done; \
+	done
+	@ls $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(abspath $(@D))/*_L.v $(abspath $(@D))/*_SL.v > $@
+
+# name, report, command
+check_line = mkdir -p $(CHECKS); if $(3) > $(2) 2>&1; then echo "PASS  $(1)"; else echo "FAIL  $(1) (see $(2))"; false; fi
+scan_flush_run = test -f $(2) && $(NETLIST_SIMULATOR) $(CELL_LIST) sim/fakeregfile_64x64.v $(1) tests/scan_flush_tb.sv \
+    --top scan_flush_tb +chains=$(2)
+x_check_run = $(NETLIST_SIMULATOR) $(CELL_LIST) sim/fakeregfile_64x64.v $(1) tests/x_check_tb.sv --top x_check_tb
+layout_check_run = test -f $(2) && CHECK_DEF=$(2) openroad -no_init -exit $(1)
+
+scan-flush: $(CELL_LIST)
+	@$(call check_line,scan flush of every chain in $(LAYOUT_NETLIST),$(CHECKS)/scan_flush.txt,$(call scan_flush_run,$(LAYOUT_NETLIST),$(SCAN_CHAINS)))
+
+x-check: $(CELL_LIST)
+	@status=0; \
+	$(call check_line,four-state reset of $(SYNTH_DIR)/cpb.v,$(CHECKS)/x_check_synth.txt,$(call x_check_run,$(SYNTH_DIR)/cpb.v)) || status=1; \
+	$(call check_line,four-state reset of $(LAYOUT_NETLIST),$(CHECKS)/x_check_layout.txt,$(call x_check_run,$(LAYOUT_NETLIST))) || status=1; \
+	exit $$status
+
+fanout:
+	@$(call check_line,offset and mode copy registers within 24 loads in $(LAYOUT_DEF),$(CHECKS)/fanout.txt,$(call layout_check_run,tests/check_fanout.tcl,$(LAYOUT_DEF)))
+
+slvt:
+	@$(call check_line,SLVT share within 32% in $(LAYOUT_DEF),$(CHECKS)/slvt.txt,$(call layout_check_run,tests/check_slvt.tcl,$(LAYOUT_DEF)))
+
+# FAULTS
+# Every check above must fail on a copy of its input with one fault in it, and fail for that fault: the report
+# must hold the check's own finding, so that a check that cannot run does not count.
+FAULTS := $(CHECKS)/faults
+
+# name, report, finding, command
+fault_line = mkdir -p $(FAULTS); if $(4) > $(2) 2>&1; then echo "FAIL  $(1) not found (see $(2))"; false; \
+    elif grep -q "$(3)" $(2); then echo "PASS  $(1) found"; else echo "FAIL  $(1): the check did not run (see $(2))"; false; fi
+
+check-faults: $(CELL_LIST)
+	@mkdir -p $(FAULTS)
+	@sed '/offset_broadcast.offset_x\[0\]\$$_DFF[A-Z_]* /,/;/ s/\.SI([^)]*)/.SI(1'\''b0)/' $(LAYOUT_NETLIST) > $(FAULTS)/broken_chain.v
+	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/broken_chain.v
+	@awk '$$2 == 2 {$$4 = $$4 - 4} {print}' $(SCAN_CHAINS) > $(FAULTS)/short_record.txt
+	@sed 's/(rst_core_n)/(1'\''b1)/' $(LAYOUT_NETLIST) > $(FAULTS)/no_core_reset.v
+	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/no_core_reset.v
+	@for fault in fanout slvt; do \
+	    CHECK_DEF=$(LAYOUT_DEF) FAULT=$$fault FAULTY_DEF=$(FAULTS)/$$fault.def \
+	        openroad -no_init -exit tests/faulty_layout.tcl > $(FAULTS)/$$fault.log 2>&1 || exit 1; \
+	done
+	@status=0; \
+	$(call fault_line,scan chain broken at one flop,$(FAULTS)/broken_chain.txt,FAILS: expected length,$(call scan_flush_run,$(FAULTS)/broken_chain.v,$(SCAN_CHAINS))) || status=1; \
+	$(call fault_line,chain record four flops short,$(FAULTS)/short_chain.txt,flushes as length,$(call scan_flush_run,$(LAYOUT_NETLIST),$(FAULTS)/short_record.txt)) || status=1; \
+	$(call fault_line,core reset tied off,$(FAULTS)/no_core_reset.txt,out_valid or out_start unknown,$(call x_check_run,$(FAULTS)/no_core_reset.v)) || status=1; \
+	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
+	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
+	exit $$status
+
+# LAYOUT PICTURE
+# Registers and macros of the final layout coloured by unit; runs/cpb_layout.png is a copy of it.
+.PHONY: picture
+picture: $(FLOW_DIR)/cpb_units.png
+$(FLOW_DIR)/cpb_units.png: $(FLOW_DIR)/cpb.gds flow/picture_dump.tcl flow/picture.py
+	openroad -no_init -exit flow/picture_dump.tcl > $(FLOW_DIR)/picture_dump.log 2>&1
+	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/instances.txt -rd out=$(abspath $@)

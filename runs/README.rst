@@ -1,0 +1,122 @@
+Runs
+====
+
+Each row is one run of the layout flow from the placed database on. Netlist A was synthesized before the RTL
+timing fixes, B part way through them, C from the RTL with all of them, D after the read data register of the
+register port stopped sampling ``reg_write``, and E from the frozen RTL, with copies of every mode and position
+register that feeds the lanes. Setup and hold are the flow's own
+worst slack at the last stage reached (estimated before routing, extracted after it), and the sign-off figures are
+in the records. Overflow is global routing's at its end, DRC the router's count after detailed routing. The
+logs of runs 4 and 5 were overwritten by the next run before their slack was noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 1
+     - A
+     - clock tree
+     - +1.1
+     - 0
+     - +10.0
+     -
+     -
+     - 59.9%
+     - `cts_macro_clock.rst`_
+   * - 2
+     - A
+     - clock tree
+     - +1.3
+     - 0
+     - +7.6
+     -
+     -
+     - 59%
+     - `cts_macro_clock.rst`_
+   * - 3
+     - A
+     - global route, stopped at the fillers
+     - +17.1
+     - 0
+     - +7.9
+     - 0
+     -
+     - 58.9%
+     - `route_macro_access.rst`_
+   * - 4
+     - A
+     - global route, stopped at detailed routing
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     -
+     - 58.9%
+     - `route_macro_access.rst`_
+   * - 5
+     - B
+     - global route, stopped at detailed routing
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     -
+     - 58%
+     - `route_macro_access.rst`_
+   * - 6
+     - B
+     - hand-off views
+     - +8.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 59%
+     - `shift_hold.rst`_
+   * - 7
+     - C
+     - hand-off views, sign-off
+     - +15.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 59%
+     - `signoff.rst`_
+   * - 8
+     - D
+     - hand-off views, sign-off
+     - +17.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 59%
+     - `signoff.rst`_
+   * - 9
+     - E
+     - hand-off views, sign-off
+     - +16.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 58%
+     - `signoff.rst`_
+
+.. _cts_macro_clock.rst: cts_macro_clock.rst
+.. _route_macro_access.rst: route_macro_access.rst
+.. _shift_hold.rst: shift_hold.rst
+.. _signoff.rst: signoff.rst
+
+The layout picture is ``cpb_layout.png``. The first synthesis and the choice of the lane count are in
+``first_synthesis.rst``.
