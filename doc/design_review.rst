@@ -53,7 +53,10 @@ the cases S1 to S4, which were fixed in the same way.
      - medium
      - A det of zero or less gives zero offsets. The symmetric rounding of the
        shift is defined once, for the model and the RTL alike. Fixed in the
-       specification (Solver).
+       specification (Solver). With that rounding the straight edge and the
+       ramp of the failing case give det exactly 0, but negative values still
+       occur where v is twice u and the sums are shifted by 2 or 3 bits (det
+       of -3,598 to -16 in the refine_sizes run).
      - ``tests/test_model.py`` with singular and near-singular sums, and
        directed subblocks in the refine_sizes run
    * - R4

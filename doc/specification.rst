@@ -242,6 +242,24 @@ Otherwise the column leaves with ``ox = oy = 0``. This happens after a gap
 inside a strip, which delays the subblock's last column, and for a subblock cut
 short by a new block, which is never solved.
 
+Arithmetic implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL may compute any of the steps above in another order or form as long as
+every result is the same bit for bit. We use three freedoms.
+
+- The squares ``u^2``, ``v^2`` and ``b^2`` are squarers, which need about half
+  the partial products of a multiplier ("Generating high-performance
+  arithmetic operators for FPGAs", de Dinechin, Klein and Pasca, section 1.1).
+- Operand widths follow the ranges above and no further: 8-bit operands into
+  the products, 16-bit normalized sums into the solver, and a numerator
+  saturated once its offset must clamp. This is the approach of "Computing
+  just right: Application-specific arithmetic" (de Dinechin).
+- The multiplier stages are balanced against the 889 ps clock, as the
+  frequency-directed pipelining of "Building Custom Arithmetic Operators with
+  the FloPoCo Generator" (de Dinechin, on custom pipelines) does, with each
+  16 x 16 product split over two stages.
+
 Blending without refinement
 ---------------------------
 
@@ -382,7 +400,8 @@ cycles, rows 0 to 3 then rows 4 to 7. Rows 4 to 7 then trail by a cycle through
 the trees, and the output column needs both halves, which adds three cycles.
 The subblock latency would be 27 with nothing kept for placement, and a 64 x 64
 block would take 1,056 cycles, so the throughput goal would have to be
-rewritten. The first synthesis chose 8 lanes (see the run records).
+rewritten. We kept 8 lanes after the first synthesis, for the reasons given
+in the run records.
 
 Delay buffer
 ~~~~~~~~~~~~
@@ -507,8 +526,12 @@ Floorplan
 ---------
 
 The die is a 1.3:1 rectangle, wider than tall, sized for 54% utilization of
-the placed netlist with its scan flops and the four macros. The outline is
-fixed at RTL freeze. Data flows from west to east, and the lanes are horizontal
+the netlist with its flops at scan size and the four macros. The outline was
+fixed at RTL freeze from the frozen netlist, whose area counted so is
+11,764 um2. At 54% the core needs 21,785 um2. With 1.3:1 and rows of 0.270 um
+that is 480 rows (129.600 um) by 3,132 sites of 0.054 um (169.128 um), and a
+margin of 1.08 um gives a die of 171.288 x 131.760 um. The starting
+utilization is 53.7%. Data flows from west to east, and the lanes are horizontal
 bands with row 0 at the north.
 
 - The west third holds the port registers, the column window, the gradient

@@ -19,18 +19,17 @@ foreach inst [$block getInsts] {
     set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set utilization 0.54
-set aspect 1.3
+# The outline was fixed at RTL freeze: the frozen netlist's 11,764 um2 at 54% and 1.3:1 gives 480 rows and 3132
+# sites inside a 1.08 um margin, a die of 171.288 x 131.760 um. The specification derives it.
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.08
+set rows 480
+set sites 3132
 
-set core_area [expr {$netlist_area / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set sites [expr {int(round(($aspect * $die_height - 2 * $core_margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -38,8 +37,8 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "outline: netlist %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $netlist_area $core_width $core_height $die_width $die_height]
+puts [format "outline: netlist %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $netlist_area $core_width $core_height $die_width $die_height [expr {100 * $netlist_area / ($core_width * $core_height)}]]
 
 set core_lx $core_margin
 set core_ly $core_margin

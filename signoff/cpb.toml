@@ -125,3 +125,15 @@ names = [
     "pred_desc[43]", "pred_desc[44]", "pred_desc[45]", "pred_desc[46]", "pred_desc[47]",
 ]
 reason = "bits 47:25 of the block descriptor are reserved and ignored, as the specification's descriptor table states"
+
+# OUTLINE
+# Fixed at RTL freeze, as the specification derives it.
+[[goal]]
+figure = "die_width_um"
+min = 171.28
+max = 171.30
+
+[[goal]]
+figure = "die_height_um"
+min = 131.75
+max = 131.77
