@@ -88,8 +88,12 @@ check: $(FLOW_DIR)/place.odb
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early
 
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+# The sign-off command judges the block, then the project's own checks run on the final layout. Both must pass.
+signoff: finish picture
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	CHECK_DEF=$(FLOW_DIR)/final.def $(MAKE) --no-print-directory check || status=1; \
+	exit $$status
 
 # The placed netlist, scan stitched and repaired, against the RTL.
 equiv: $(FLOW_DIR)/place.odb
@@ -183,7 +187,7 @@ check-faults: $(CELL_LIST)
 	@awk '$$2 == 2 {$$4 = $$4 - 4} {print}' $(SCAN_CHAINS) > $(FAULTS)/short_record.txt
 	@sed 's/(rst_core_n)/(1'\''b1)/' $(LAYOUT_NETLIST) > $(FAULTS)/no_core_reset.v
 	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/no_core_reset.v
-	@for fault in fanout slvt; do \
+	@for fault in fanout slvt floorplan; do \
 	    CHECK_DEF=$(LAYOUT_DEF) FAULT=$$fault FAULTY_DEF=$(FAULTS)/$$fault.def \
 	        openroad -no_init -exit tests/faulty_layout.tcl > $(FAULTS)/$$fault.log 2>&1 || exit 1; \
 	done
@@ -193,6 +197,7 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,core reset tied off,$(FAULTS)/no_core_reset.txt,out_valid or out_start unknown,$(call x_check_run,$(FAULTS)/no_core_reset.v)) || status=1; \
 	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
+	$(call fault_line,macro off the core edge and a signal wire on M8,$(FAULTS)/floorplan.txt,FAIL  no signal wire above M7,$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
