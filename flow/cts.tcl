@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # The tree builder would give the buffer macros a tree of their own, clocked well ahead of the flops. Their clock
-# pins come off before the tree and go onto the leaf of the nearest flop of the same clock after it.
+# pins come off before the tree and are clocked at the level of its leaves after it.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
@@ -36,27 +36,30 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -max_skew 20
 
-# Each macro clock pin goes onto the nearest leaf buffer of its flops that no other macro pin uses yet, so that
-# no leaf carries the long wire and the load of several macro pins.
-set taken {}
+# Each macro clock pin gets a buffer of its own beside the pin, driven from the net that feeds the nearest leaf
+# buffer of its flops, so it sits at the leaf level of the tree. A macro clock pin loads 25 fF: hung on a leaf
+# with its long wire, it pushed that leaf's far flops over the clock slew limit.
+set macro_clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_clearance [expr {round(3.0 * $dbu)}]
+set index 0
 foreach entry $macro_pins {
     lassign $entry iterm neighbours
+    set macro [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
+        error "cts: [$macro getName]/[[$iterm getMTerm] getName] has no pin shape"
     }
     set leaves {}
     foreach flop $neighbours {
-        set net [[$flop findITerm CLK] getNet]
-        foreach other [$net getITerms] {
+        foreach other [[[$flop findITerm CLK] getNet] getITerms] {
             if {[$other isOutputSignal]} {
-                dict set leaves [$other getInst] $net
+                lappend leaves [$other getInst]
             }
         }
     }
     set nearest ""
-    dict for {driver net} $leaves {
-        if {$driver in $taken} continue
+    foreach driver [lsort -unique $leaves] {
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$nearest eq "" || $distance < $best} {
@@ -64,10 +67,24 @@ foreach entry $macro_pins {
             set best $distance
         }
     }
-    lappend taken $nearest
-    $iterm connect [dict get $leaves $nearest]
-    puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$nearest getName] [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+
+    set buffer [odb::dbInst_create $block $macro_clock_master "clkbuf_macro_$index"]
+    set box [$macro getBBox]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x [expr {[$box xMin] - $pin_clearance - [$macro_clock_master getWidth]}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $pin_clearance}]
+    }
+    $buffer setLocation $buffer_x [expr {$y - [$macro_clock_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "cts: %s/%s on clkbuf_macro_%d, beside leaf %s %.1f um away" [$macro getName] \
+        [[$iterm getMTerm] getName] $index [$nearest getName] [expr {double($best) / $dbu}]]
+    incr index
 }
 
 # PORT BUDGETS BEHIND THE TREE

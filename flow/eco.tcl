@@ -1,3 +1,4 @@
+set typical_corner 1
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage route
@@ -11,7 +12,7 @@ set rules $platform/rcx_patterns.rules
 # it, so that the repair sees the slacks that sign-off saw; otherwise the routed wires are extracted here with the
 # same rules.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach corner {ss ff} {
+    foreach corner [dict keys $corners] {
         read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) [string toupper $corner].spef]
     }
 } else {
@@ -19,10 +20,78 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
 }
 report_stage route_extracted
 
+# CLOCK PIN SLEW
+# Sign-off holds the slew at every clock pin to 60 ps at the typical corner. Every leaf driver whose worst sink
+# passes 54 ps there is sized up before the wires are redone, so the routed tree keeps 6 ps of margin.
+set clock_slew_limit 60.0
+set clock_slew_target 54.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Worst typical-corner slew at the pins that each clock net driver feeds, from the clock ports through the tree's
+# buffers, inverters and gates.
+proc clock_pin_slews {} {
+    set block [ord::get_db_block]
+    set worst {}
+    set nets [lmap port {clk_core clk_reg} {[$block findBTerm $port] getNet}]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            sta::redirect_string_begin
+            report_slews -corner tt [get_pins $pin_name]
+            set text [sta::redirect_string_end]
+            if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+                error "eco: no typical-corner slew at $pin_name"
+            }
+            set slew [expr {max($rise, $fall)}]
+            if {![dict exists $worst $driver] || $slew > [lindex [dict get $worst $driver] 0]} {
+                dict set worst $driver [list $slew $pin_name]
+            }
+            if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $worst
+}
+
 # REPAIR ROUND
 # Fillers come out so that repair can size and buffer in place, then every net whose pins changed is routed anew.
 remove_fillers
 global_route -start_incremental
+set block [ord::get_db_block]
+set db [ord::get_db]
+set slews [clock_pin_slews]
+dict for {driver entry} $slews {
+    lassign $entry slew pin_name
+    if {$slew <= $clock_slew_target} continue
+    set inst [$block findInst $driver]
+    set position -1
+    if {$inst ne "NULL"} {
+        set position [lsearch $clock_buffers [[$inst getMaster] getName]]
+    }
+    if {$position < 0 || $position == [llength $clock_buffers] - 1} {
+        puts [format "eco: clock slew %.1f ps at %s, driver %s cannot be sized up" $slew $pin_name $driver]
+        continue
+    }
+    set bigger [lindex $clock_buffers [expr {$position + 1}]]
+    $inst swapMaster [$db findMaster $bigger]
+    puts [format "eco: clock slew %.1f ps at %s, %s sized up to %s" $slew $pin_name $driver $bigger]
+}
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 3
@@ -37,3 +106,22 @@ check_placement -verbose
 save_stage eco
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage eco
+
+set worst_slew 0.0
+set worst_pin ""
+set over_target 0
+dict for {driver entry} [clock_pin_slews] {
+    lassign $entry slew pin_name
+    if {$slew > $clock_slew_target} {
+        incr over_target
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $pin_name
+    }
+}
+puts [format "eco: worst typical-corner clock pin slew %.1f ps at %s, %d drivers over %.0f ps" \
+    $worst_slew $worst_pin $over_target $clock_slew_target]
+if {$worst_slew > $clock_slew_limit} {
+    error "eco: clock pin slew over the sign-off limit of $clock_slew_limit ps"
+}

@@ -12,6 +12,10 @@ set corners {ss SS ff FF}
 if {[info exists ::env(VIEW_CORNER)]} {
     set corners [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
 }
+# The ECO stage also loads the typical corner, at which sign-off judges the slew at clock pins.
+if {[info exists ::typical_corner]} {
+    lappend corners tt TT
+}
 define_corners {*}[dict keys $corners]
 
 set lib_dir $platform/lib/NLDM

@@ -7,7 +7,8 @@ register port stopped sampling ``reg_write``, and E from the frozen RTL, with co
 register that feeds the lanes. Setup and hold are the flow's own
 worst slack at the last stage reached (estimated before routing, extracted after it), and the sign-off figures are
 in the records. Overflow is global routing's at its end, DRC the router's count after detailed routing. The
-logs of runs 4 and 5 were overwritten by the next run before their slack was noted.
+logs of runs 4 and 5 were overwritten by the next run before their slack was noted. Run 10 redid the flow from
+the floorplan, with the outline fixed at RTL freeze and a clock buffer of its own for each macro clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +112,16 @@ logs of runs 4 and 5 were overwritten by the next run before their slack was not
      - 0
      - 0
      - 58%
+     - `signoff.rst`_
+   * - 10
+     - E
+     - hand-off views, sign-off
+     - +15.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58.4%
      - `signoff.rst`_
 
 .. _cts_macro_clock.rst: cts_macro_clock.rst

@@ -1,9 +1,9 @@
 Sign-off of the routed block
 ============================
 
-We ran the full sign-off three times on routed layouts. Runs 7 and 8 (as numbered in the table) were stopped in
-their constraint audit, once their failures were known and a newer RTL or grid was waiting. Run 9, on the frozen
-RTL, ran to its end, and its report lines are in ``signoff_report.txt``.
+We ran the full sign-off four times on routed layouts. Runs 7 and 8 (as numbered in the table) were stopped in
+their constraint audit, once their failures were known and a newer RTL or grid was waiting. Runs 9 and 10, on the
+frozen RTL, ran to their end. Run 10 passed, and its report lines are in ``signoff_report.txt``.
 
 Run 7 failed four checks:
 
@@ -106,3 +106,141 @@ takes a macro pin, or giving each macro pin a buffer of its own, should clear it
 
 Port skew was 26.3 ps against the 30 ps bar, clock skew 38 ps, insertion delay 251 ps. Power at the typical
 corner on the workload is 61.3 mW, 32.9 mW of it in the four macros.
+
+Clock slew at the macro clock pins
+----------------------------------
+
+The two pins over the limit in run 9 were on ``clkbuf_leaf_121_clk_core``, a BUFx8 leaf whose flops reach 29 um
+west of it. The tree stage had also hung the ``rclk`` pin of the first buffer macro on that leaf after the tree
+was built, 30 um away. A macro clock pin loads 25 fF, against under 1 fF for a flop, so the leaf drove a long
+wire with a large load at its end. Measured at the typical corner on the run 9 database, seven of the eight
+leaves that carried a macro pin were over 50 ps (54.0 to 60.3 ps), and no other leaf was.
+
+We changed two things in the flow:
+
+- The tree stage gives each macro clock pin a BUFx8 of its own, placed 3 um off the macro's pin side and
+  driven from the net that feeds the nearest leaf buffer of the macro's flops. The macro is then clocked at
+  the level of the leaves, and no leaf carries a macro pin.
+- The ECO stage loads the typical corner beside SS and FF and measures the slew at every pin of the clock
+  tree there. Before its repair round it sizes up each clock buffer whose worst pin is over 54 ps, and after
+  extraction it reports the worst pin and stops the flow above 60 ps. In run 10 nothing needed sizing:
+
+::
+
+  eco: worst typical-corner clock pin slew 45.5 ps at front.input_stage.port_gate.gate_cell/CLK, 0 drivers over 54 ps
+
+The ECO stage counts clock gate and buffer inputs too, which is why it reads higher than sign-off. To see the
+sizing work, we ran the ECO stage once more on a scratch copy of the routed database with the target at 40 ps. It
+sized up five buffers, the router reported no violation, and the worst pin fell from 45.5 to 41.9 ps, at a cost
+of 9 ps of setup slack. That copy was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 10
+   * - clock pin slew at TT (sign-off)
+     - 60.24 ps, 2 of 15,616 pins over 60
+     - 30.89 ps, none over
+   * - leaves carrying a macro pin
+     - 8, seven of them over 50 ps
+     - none
+   * - clock skew
+     - 38 ps
+     - 21.2 ps
+   * - insertion delay (SS)
+     - 251 ps
+     - 250.7 ps
+   * - port skew
+     - 26.3 ps
+     - 9.2 ps
+   * - setup slack, func, SS
+     - +23.7 ps
+     - +17.9 ps
+   * - hold slack, FF
+     - +8.4 ps
+     - +9.8 ps
+
+Run 10
+------
+
+Run 10 redid the layout from the floorplan, with the outline fixed at RTL freeze (480 rows of 3132 sites, a
+die of 171.288 x 131.760 um) and the macro clock buffers above. The bench had gained the check that kills the
+mutant which survived run 9. The flow's own figures, stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Design area
+   * - placement
+     - +16.5
+     - +1.5
+     - 12,233 um2, 56%
+   * - clock tree
+     - +17.5
+     - +5.3
+     - 12,642 um2, 58%
+   * - global route, repaired
+     - +12.3
+     - +8.6
+     - 12,713 um2, 58%
+   * - detailed route, extracted
+     - +15.5
+     - +7.3
+     - 12,713 um2, 58%
+   * - ECO, extracted
+     - +15.5
+     - +9.7
+     - 12,789 um2, 58%
+
+TNS was 0 at every stage. Global routing ended with no overflow, and the router reported no violation after
+either detailed route.
+
+The sign-off command passed every check:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 390 s
+  PASS  slack        48 of 48 items passed, 488 s
+  PASS  ir           2 of 2 items passed, 1342 s
+  PASS  clocks       16 of 16 items passed, 2401 s
+  SIGNOFF PASS cpb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 10)
+     - SS
+     - TT
+     - FF
+   * - setup slack, func
+     - +17.9 ps
+     - +183.7 ps
+     - +270.8 ps
+   * - hold slack, func and shift
+     - +29.2 ps
+     - +19.0 ps
+     - +9.8 ps
+   * - setup slack, shift
+     - +4.68 ns
+     - +4.77 ns
+     - +4.81 ns
+
+The worst setup path runs from the read data of the second buffer macro into the mask weights, so it rests on
+the macro's typical-only view and is an estimate. Clock slew at TT was 30.9 ps (limit 60), clock skew 21.2 ps,
+insertion delay 251 ps at SS, and port skew at most 9.2 ps against 44.45 ps. Static IR drop was 2.38% (16.6 mV)
+on VDD and 2.33% (16.3 mV) on VSS, against 3%. Power at the typical corner on the workload is 61.4 mW, 32.9 mW of
+it in the four macros, so power and IR drop are estimates too. The layout holds 73,486 placed cells (63,041 by
+the sign-off count, buffers and ties aside) at 58.3% utilization, 55.8% at placement. SLVT cells are 8.4% of all
+cells, LVT 20.1%. DRC passed on the 51 windows drawn, and 23,774 markers in 13 rules that stock blocks break too
+were not judged.
+
+The project's own checks passed on the final layout: scan flush of all eight chains, four-state reset of the
+synthesized and the final netlist, no offset or mode copy register over 24 loads (22 at most), SLVT within 32%,
+and the floorplan check on the final DEF. The floorplan check, given a copy of the final DEF with the first
+macro moved two M4 pitches off the north edge and a signal wire on M8, failed on the edge, the keep-out and the
+wire.

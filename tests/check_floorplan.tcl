@@ -1,15 +1,20 @@
 # Holds the placed design to the floorplan and scan targets. Run in openroad; CHECK_DEF names another DEF.
 
 set platform $::env(PLATFORM_DIR)
+set lef_files {}
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_OUT)/place.def"}]
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef} {
-    read_lef $platform/lef/$lef
+    lappend lef_files $platform/lef/$lef
+}
+foreach lef $lef_files {
+    read_lef $lef
 }
 read_def $def_file
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
 set failures 0
 
 proc expect {condition message} {
@@ -36,30 +41,59 @@ set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 expect {abs($aspect - 1.3) < 0.005} [format "outline %.3f x %.3f um, aspect %.4f" $die_width $die_height $aspect]
 
-set used 0.0
+# Placed standard cells, taps and macros count against the core, fillers do not.
+proc utilization {block} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}
+}
+
+# The starting figure is the placed layout's, read into a database of its own when a later layout is checked.
+set place_def $::env(FLOW_OUT)/place.def
+if {[file normalize $def_file] eq [file normalize $place_def]} {
+    set start [utilization $block]
+} else {
+    set placed_db [odb::dbDatabase_create]
+    foreach lef $lef_files {
+        odb::read_lef $placed_db $lef
+    }
+    odb::read_def [$placed_db getTech] $place_def
+    set start [utilization [[$placed_db getChip] getBlock]]
+}
+expect {$start >= 53 && $start <= 57} [format "utilization %.1f%% at placement (54%% at the floorplan, scan and port buffers on top)" $start]
+set final [utilization $block]
+expect {$final >= 50 && $final <= 65} [format "utilization %.1f%% in [file tail $def_file]" $final]
+
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "BLOCK"} {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
         lappend macros $inst
     }
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
-expect {$utilization >= 50 && $utilization <= 65} [format "utilization %.1f%% (54%% at the floorplan, repair on top)" $utilization]
 
 # MACROS
 set macros [lmap pair [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]] {lindex $pair 1}]
 expect {[llength $macros] == 4} "four buffer macros"
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# The floorplan moves each macro onto the M4 track grid, by less than one M4 pitch, so a macro within one pitch of
+# the core edge counts as flush with it.
+set m4_pitch [[$tech findLayer M4] getPitch]
 foreach inst $macros orientation {R0 MY R0 MY} edge {north north south south} {
     set box [$inst getBBox]
     expect {[$inst getOrient] eq $orientation} "[$inst getName] is $orientation"
     if {$edge eq "north"} {
-        expect {[$box yMax] == [$core yMax]} "[$inst getName] flush with the north core edge"
+        set gap [expr {[$core yMax] - [$box yMax]}]
     } else {
-        expect {[$box yMin] == [$core yMin]} "[$inst getName] flush with the south core edge"
+        set gap [expr {[$box yMin] - [$core yMin]}]
     }
+    expect {$gap >= 0 && $gap <= $m4_pitch} [format "%s flush with the %s core edge (%.3f um in, one M4 pitch %.3f um allowed)" \
+        [$inst getName] $edge [um $gap] [um $m4_pitch]]
     expect {[$box xMin] > $centre_x && [$box xMin] < $centre_x + 0.2 * [$core dx]} "[$inst getName] just east of centre"
 }
 foreach {west east} $macros {
@@ -239,7 +273,6 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 expect {$longest - $shortest <= 0.02 * $longest} "chain lengths equal within 2% ($lengths)"
 
 # ROUTING LAYERS AND RESERVED TRACKS
-set tech [ord::get_db_tech]
 set m7 [$tech findLayer M7]
 set grid_x [[$block findTrackGrid $m7] getGridX]
 set reserved [lmap {x free1 free2} $grid_x {set x}]
@@ -290,17 +323,30 @@ foreach net_name {VDD VSS} {
 }
 expect {$supply_faults == 0} "M7 supply landings keep off the reserved tracks ($supply_faults too near)"
 
-# Signal wires, where routed, stay on M1 to M7.
-set high 0
+# Signal wires, where routed, stay on M1 to M7: every layer that a wire's path runs on or a via reaches.
+set high {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer {M8 M9 Pad} {
-        if {[$wire getLength] > 0 && [string first $layer [odb::dbWireDecoder_getLayers $wire]] >= 0} { incr high }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layers [list [$decoder getLayer]]
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            lappend layers [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            lappend layers [[$decoder getVia] getTopLayer]
+        }
+        foreach layer $layers {
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+                lappend high [$net getName]
+            }
+        }
     }
 }
-expect {$high == 0} "no signal wire above M7"
+set high [lsort -unique $high]
+expect {[llength $high] == 0} "no signal wire above M7 ([llength $high] nets [lrange $high 0 2])"
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

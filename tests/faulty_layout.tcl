@@ -1,5 +1,6 @@
-# Writes a copy of a layout with one fault that check_fanout.tcl or check_slvt.tcl must find. Run in openroad with
-# CHECK_DEF naming the layout, FAULT set to fanout or slvt and FAULTY_DEF naming the copy.
+# Writes a copy of a layout with one fault that check_fanout.tcl, check_slvt.tcl or check_floorplan.tcl must find.
+# Run in openroad with CHECK_DEF naming the layout, FAULT set to fanout, slvt or floorplan and FAULTY_DEF naming the
+# copy.
 
 set platform $::env(PLATFORM_DIR)
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
@@ -52,6 +53,33 @@ if {$::env(FAULT) eq "slvt"} {
         }
     }
     puts "faulty_layout: $swapped RVT cells swapped to SLVT"
+}
+
+# FLOORPLAN
+# The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8.
+if {$::env(FAULT) eq "floorplan"} {
+    set tech [ord::get_db_tech]
+    set macro [$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        $inst getName
+    }]] 0]]
+    lassign [$macro getLocation] x y
+    $macro setPlacementStatus PLACED
+    $macro setLocation $x [expr {$y - 2 * [[$tech findLayer M4] getPitch]}]
+    $macro setPlacementStatus FIRM
+    puts "faulty_layout: [$macro getName] moved two M4 pitches south"
+
+    set net [$block findNet pred_start]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer M8] ROUTED
+    $encoder addPoint 10000 10000
+    $encoder addPoint 20000 10000
+    $encoder end
+    puts "faulty_layout: [$net getName] has a wire on M8"
 }
 
 write_def $::env(FAULTY_DEF)
