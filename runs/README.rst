@@ -32,7 +32,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      -
      -
      - 59.9%
-     - `cts_macro_clock.rst`_
+     - `Clock tree`_
    * - 2
      - A
      - clock tree
@@ -42,7 +42,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      -
      -
      - 59%
-     - `cts_macro_clock.rst`_
+     - `Clock tree`_
    * - 3
      - A
      - global route, stopped at the fillers
@@ -52,7 +52,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      -
      - 58.9%
-     - `route_macro_access.rst`_
+     - `Routing`_
    * - 4
      - A
      - global route, stopped at detailed routing
@@ -62,7 +62,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      -
      - 58.9%
-     - `route_macro_access.rst`_
+     - `Routing`_
    * - 5
      - B
      - global route, stopped at detailed routing
@@ -72,7 +72,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      -
      - 58%
-     - `route_macro_access.rst`_
+     - `Routing`_
    * - 6
      - B
      - hand-off views
@@ -82,7 +82,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      - 0
      - 59%
-     - `shift_hold.rst`_
+     - `Shift hold`_
    * - 7
      - C
      - hand-off views, sign-off
@@ -92,7 +92,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      - 0
      - 59%
-     - `signoff.rst`_
+     - `Sign-off`_
    * - 8
      - D
      - hand-off views, sign-off
@@ -102,7 +102,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      - 0
      - 59%
-     - `signoff.rst`_
+     - `Sign-off`_
    * - 9
      - E
      - hand-off views, sign-off
@@ -112,7 +112,7 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      - 0
      - 58%
-     - `signoff.rst`_
+     - `Sign-off`_
    * - 10
      - E
      - hand-off views, sign-off
@@ -122,12 +122,13 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 0
      - 0
      - 58.4%
-     - `signoff.rst`_
+     - `Sign-off`_
 
-.. _cts_macro_clock.rst: cts_macro_clock.rst
-.. _route_macro_access.rst: route_macro_access.rst
-.. _shift_hold.rst: shift_hold.rst
-.. _signoff.rst: signoff.rst
+.. _Clock tree: cts_macro_clock.rst
+.. _Routing: route_macro_access.rst
+.. _Shift hold: shift_hold.rst
+.. _Sign-off: signoff.rst
 
-The layout picture is ``cpb_layout.png``. The first synthesis and the choice of the lane count are in
-``first_synthesis.rst``.
+The records are "Clock tree: macro clock pins and hold buffers", "Routing: no access to the buffer macros'
+pins", "Sign-off timing: hold in shift between the two clocks" and "Sign-off of the routed block", with "First
+synthesis and the lane count" and "Placement at 889 ps" before them. The layout picture is ``cpb_layout.png``.

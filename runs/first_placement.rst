@@ -63,4 +63,4 @@ worst paths then spread over four units:
 
 The copies of every mode and position register that feeds the lanes cost
 3,700 cells and 5 points of setup margin, which the clock tree and routing
-then kept (run table in ``README.rst`` of this folder).
+then kept (see the run table of this folder).
