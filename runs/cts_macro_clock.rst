@@ -53,3 +53,15 @@ We changed three things in the clock tree stage:
 Both runs used the netlist placed before the RTL timing fixes. The macro pins still hang 12 to 65 um from their
 leaf buffer, since few ungated flops sit near the macros, so writes into the macros still need hold buffers at
 every corner.
+
+In the final run (run 10) each macro clock pin has a buffer of its own off the net that drives its nearest leaf,
+which took the last clock-pin slew from 60.24 ps to 30.9 ps (see the sign-off record). The tree stage's own
+report, taken after the tree and before routing at SS, gives these latencies:
+
+::
+
+  clk_core  304.33 ps latest register (control_front_line.stages[0].data[0]/CLK), 139.25 ps earliest sink,
+            a clock-gate cell, which the tree feeds early on purpose
+  clk_reg    84.39 ps latest register, 73.20 ps earliest
+
+Sign-off measured 250.7 ps of insertion delay and 21.2 ps of skew among the registers of clk_core at SS.
