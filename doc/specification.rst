@@ -326,7 +326,10 @@ average less its base, 38 for a normal mask and 0 for an inverted one, and the
 store keeps the block's mask type to select the base. A chroma
 difference-weighted block reads entry ``[i][j]`` and adds the base. The store
 keeps its content until the next difference-weighted luma block overwrites it.
-A core reset clears it to zero with a normal mask type.
+A core reset clears it to zero with a normal mask type. The store serves
+chroma blocks of up to 32 x 32, the chroma of a 64 x 64 luma block. A chroma
+difference-weighted block 64 wide or high has no luma block in this unit, and
+its weights are not defined.
 
 Inter-intra
 ~~~~~~~~~~~
