@@ -207,3 +207,10 @@ picture: $(FLOW_DIR)/cpb_units.png
 $(FLOW_DIR)/cpb_units.png: $(FLOW_DIR)/cpb.gds flow/picture_dump.tcl flow/picture.py
 	openroad -no_init -exit flow/picture_dump.tcl > $(FLOW_DIR)/picture_dump.log 2>&1
 	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/instances.txt -rd out=$(abspath $@)
+
+# BENCH IN THE FOUR-STATE SIMULATOR
+# The sign-off command runs every bench run itself. This runs one of them, make sim TEST=NAME, in four states.
+.PHONY: sim
+TEST ?= workload
+sim:
+	$(SIMULATOR) -f tb/cpb_tb.f $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --top cpb_tb --seed 1 +test=$(TEST)
