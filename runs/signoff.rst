@@ -278,3 +278,12 @@ was seen to fail on its mutant. These remain:
      - The requester holds ``reg_req`` low during the reset, so the core
        drops the acknowledge within a few core cycles, long before the
        ``clk_reg`` side leaves its own reset.
+
+Release run
+-----------
+
+``make signoff`` from a clean clone of commit e7d0653 rebuilt the block from the RTL in about 13 minutes
+and ran the sign-off and the project's own checks on it. The flow's figures were the same as run 10's (setup
++15.5 ps and hold +9.7 ps after the ECO), and the sign-off ended in ``SIGNOFF PASS cpb: 29 passed``, with the
+record check finding every figure within 2% of ``signoff.csv``. The scan flush, four-state reset, fanout,
+SLVT and floorplan checks passed on the rebuilt layout.
