@@ -137,7 +137,7 @@ project-checks:
 	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt
 
 # The kit models its RVT cells only. The LVT and SLVT cells get copies under their own names, without the
-# primitives that the RVT files define already.
+# primitives that the RVT files define already, so the RVT files come first in the list whatever the paths.
 $(CELL_LIST): $(wildcard $(CELL_MODELS)/*.v)
 	@mkdir -p $(@D)
 	@for threshold in L SL; do \
@@ -147,10 +147,13 @@ $(CELL_LIST): $(wildcard $(CELL_MODELS)/*.v)
 	            > $(@D)/$$(basename $$model .v)_$$threshold.v; \
 	    done; \
 	done
-	@ls $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(abspath $(@D))/*_L.v $(abspath $(@D))/*_SL.v > $@
+	@ls $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v > $@.new
+	@ls $(abspath $(@D))/*_L.v $(abspath $(@D))/*_SL.v >> $@.new
+	@mv $@.new $@
 
 # name, report, command
-check_line = mkdir -p $(CHECKS); if $(3) > $(2) 2>&1; then echo "PASS  $(1)"; else echo "FAIL  $(1) (see $(2))"; false; fi
+check_line = mkdir -p $(CHECKS); if $(3) > $(2) 2>&1; then echo "PASS  $(1)"; \
+    else echo "FAIL  $(1) (see $(2))"; tail -n 4 $(2) | sed 's/^/      /'; false; fi
 scan_flush_run = test -f $(2) && $(NETLIST_SIMULATOR) $(CELL_LIST) sim/fakeregfile_64x64.v $(1) tests/scan_flush_tb.sv \
     --top scan_flush_tb +chains=$(2)
 x_check_run = $(NETLIST_SIMULATOR) $(CELL_LIST) sim/fakeregfile_64x64.v $(1) tests/x_check_tb.sv --top x_check_tb
