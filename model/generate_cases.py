@@ -197,7 +197,7 @@ def ramp_images(function0, function1):
     return image0, image1
 
 
-def strip_sums(image0, image1, weight0=8):
+def strip_samples(image0, image1, weight0=8):
     samples = []
     for position in range(1, 9):
         left0 = [image0[k][position - 1] for k in range(10)]
@@ -209,7 +209,11 @@ def strip_sums(image0, image1, weight0=8):
         for row in range(8):
             samples.append(model.gradient_sample(left0, center0, right0, left1, center1, right1,
                                                  row, weight0))
-    return model.subblock_sums(samples)
+    return samples
+
+
+def strip_sums(image0, image1, weight0=8):
+    return model.subblock_sums(strip_samples(image0, image1, weight0))
 
 
 def unguarded_offsets(sums):
@@ -270,6 +274,165 @@ def directed_subblocks(rng):
     return cases + negative + near
 
 
+# QUOTIENTS NEAR A ROUNDING BOUNDARY
+# The solver rounds |n| 2^(28 - k) divFactor by 37 bits, and its multiplier splits divFactor after
+# bit 6. A fault in bit 17 of the low partial product moves the product by 2^17, so it shows only
+# within 2^17 under a rounding boundary, about one product in 2^20. These subblocks land there.
+
+
+def split_quotient(numerator, det, forced_bit=None):
+    # the solver's two partial products, one low bit forced to one on request
+    shift, factor = model.resolve_divisor(det)
+    scaled = abs(numerator) << (28 - shift)
+    low = scaled * (factor & 0x7F)
+    high = scaled * (factor >> 7)
+    if forced_bit is not None:
+        low |= 1 << forced_bit
+    return (low + (high << 7) + (1 << 36)) >> 37
+
+
+def near_boundary(numerator, det):
+    quotient = split_quotient(numerator, det)
+    limit = 32 if numerator < 0 else 31
+    return quotient < limit and split_quotient(numerator, det, 17) != quotient
+
+
+def boundary_numerators(det, quotients):
+    # |n| divFactor within 2^(k - 11) under an odd multiple of 2^(k + 8)
+    shift, factor = model.resolve_divisor(det)
+    if shift < 11:
+        return []
+    step = 1 << (shift + 9)
+    window = 1 << (shift - 11)
+    numerators = []
+    for quotient in quotients:
+        boundary = quotient * step + step // 2
+        for magnitude in range(-(-(boundary - window) // factor), (boundary - 1) // factor + 1):
+            numerators += [value for value in (magnitude, -magnitude) if near_boundary(value, det)]
+    return numerators
+
+
+SINGLE_MOVES = [((i, step),) for i in range(64) for step in (1, -1, 4, -4, 16, -16)]
+PAIR_MOVES = [((i, 1), (j, -1)) for i in range(64) for j in range(64) if i != j]
+
+
+def steer_differences(u, v, d, targets, shift):
+    # greedy steps on d until the rounded sums of u d and v d are the targets
+    d = list(d)
+    e = sum(x * y for x, y in zip(u, d))
+    f = sum(x * y for x, y in zip(v, d))
+    for _ in range(2000):
+        if (model.round2_signed(e, shift), model.round2_signed(f, shift)) == targets:
+            return d
+        miss_e = (targets[0] << shift) - e
+        miss_f = (targets[1] << shift) - f
+        best_cost = abs(miss_e) + abs(miss_f)
+        best = None
+
+        # pairs of samples only when no single step gets closer
+        for moves in (SINGLE_MOVES, PAIR_MOVES):
+            for move in moves:
+                if any(not -127 <= d[i] + step <= 127 for i, step in move):
+                    continue
+                cost = (abs(miss_e - sum(step * u[i] for i, step in move))
+                        + abs(miss_f - sum(step * v[i] for i, step in move)))
+                if cost < best_cost:
+                    best_cost = cost
+                    best = move
+            if best:
+                break
+        if best is None:
+            return None
+        for i, step in best:
+            d[i] += step
+            e += step * u[i]
+            f += step * v[i]
+    return None
+
+
+def refined_outputs(image0, image1, weight0, offset_x, offset_y):
+    return [model.refined_sample(sample.s, sample.gdx, sample.gdy, offset_x, offset_y)
+            for sample in strip_samples(image0, image1, weight0)]
+
+
+def boundary_subblock(rng, axis, weights):
+    # P0 = base + 4 d and P1 = base - 4 d, so u and v come from the base alone and d is free
+    for _ in range(1000):
+        slope_x = rng.choice((-1, 1)) * rng.randint(150, 330)
+        slope_y = rng.choice((-1, 1)) * rng.randint(150, 330)
+        curve_x, curve_y, curve_xy = (rng.randint(-12, 12) for _ in range(3))
+        base = new_image(10, 10)
+        for i in range(10):
+            for j in range(10):
+                x = j - 4.5
+                y = i - 4.5
+                surface = (slope_x * x + slope_y * y
+                           + curve_x * x * x + curve_y * y * y + curve_xy * x * y)
+                base[i][j] = round(surface) + rng.randint(-100, 100)
+        u = [model.reduce8(2 * (base[i][j + 1] - base[i][j - 1]), 4)
+             for j in range(1, 9) for i in range(1, 9)]
+        v = [model.reduce8(2 * (base[i + 1][j] - base[i - 1][j]), 4)
+             for j in range(1, 9) for i in range(1, 9)]
+        squares = (sum(x * x for x in u), sum(x * y for x, y in zip(u, v)), sum(y * y for y in v))
+        shift = max(0, max(abs(value) for value in squares).bit_length() - 14)
+        a, b, c = (model.round2_signed(value, shift) for value in squares)
+        det = a * c - b * b
+        if det <= 0:
+            continue
+
+        # y numerator b e - a f on a boundary, offsets 2 to 20
+        divisor = math.gcd(a, b)
+        numerators = [value for value in boundary_numerators(det, range(2, 21))
+                      if value % divisor == 0]
+        if not numerators:
+            continue
+        numerator = rng.choice(numerators)
+
+        # of the solutions e + t a / divisor, f + t b / divisor, the one nearest a random d's sums
+        d = [[rng.randint(-60, 60) for _ in range(10)] for _ in range(10)]
+        interior = [d[i][j] for j in range(1, 9) for i in range(1, 9)]
+        start_e = model.round2_signed(sum(x * y for x, y in zip(u, interior)), shift)
+        start_f = model.round2_signed(sum(x * y for x, y in zip(v, interior)), shift)
+        step_e = a // divisor
+        step_f = b // divisor
+        e = numerator // divisor * pow(step_f, -1, step_e) % step_e
+        f = (b * e - numerator) // a
+        t = round(((start_e - e) * step_e + (start_f - f) * step_f)
+                  / (step_e ** 2 + step_f ** 2))
+        interior = steer_differences(u, v, interior, (e + t * step_e, f + t * step_f), shift)
+        if interior is None:
+            continue
+        for index, value in enumerate(interior):
+            d[1 + index % 8][1 + index // 8] = value
+        image0 = [[model.clip3(P_LOW, P_HIGH, base[i][j] + 4 * d[i][j]) for j in range(10)]
+                  for i in range(10)]
+        image1 = [[model.clip3(P_LOW, P_HIGH, base[i][j] - 4 * d[i][j]) for j in range(10)]
+                  for i in range(10)]
+
+        # transposed, the x numerator b f - c e takes the same value
+        if axis == "x":
+            image0 = [list(row) for row in zip(*image0)]
+            image1 = [list(row) for row in zip(*image1)]
+
+        # check through the model, and keep only a subblock where one more step changes an output
+        sums = strip_sums(image0, image1)
+        a, b, c, e, f = model.normalize_sums(sums)
+        det = a * c - b * b
+        numerator = b * f - c * e if axis == "x" else b * e - a * f
+        if det <= 0 or not near_boundary(numerator, det):
+            continue
+        offsets = model.solve_offsets(sums)
+        sign = -1 if numerator < 0 else 1
+        if offsets["xy".index(axis)] != sign * split_quotient(numerator, det):
+            raise RuntimeError("quotient search disagrees with the model")
+        moved = list(offsets)
+        moved["xy".index(axis)] += sign
+        if all(refined_outputs(image0, image1, weight0, *offsets)
+               != refined_outputs(image0, image1, weight0, *moved) for weight0 in weights):
+            return image0, image1
+    raise RuntimeError(f"no {axis} quotient found near a rounding boundary")
+
+
 # RUNS
 
 
@@ -309,6 +472,14 @@ def run_refine_sizes():
         style = rng.choice(("texture", "texture", "noise"))
         stream.simple(LUMA, width, height, compound, style=style, refine=1,
                       weight=rng.randint(0, 15))
+
+    # quotient products just under a rounding boundary, y then x
+    search = random.Random(17)
+    for axis in ("y", "x"):
+        image0, image1 = boundary_subblock(search, axis, (8, 11))
+        stream.block(encode_descriptor(width=8, height=8, refine=1), image0, image1)
+        stream.block(encode_descriptor(width=8, height=8, compound=DISTANCE, refine=1, weight=11),
+                     image0, image1)
     stream.idle(40)
     return stream
 
