@@ -21,8 +21,8 @@ numbers refer to it.
 Arithmetic conventions
 ----------------------
 
-All values are integers. The standard's functions of section 4.7
-(mathematical functions) apply:
+All values are integers. We use the standard's functions from section 4.7
+(mathematical functions):
 
 - ``Round2(x, n)`` is ``(x + 2^(n-1)) >> n`` with an arithmetic shift, and
   ``x`` for ``n = 0``.
@@ -31,7 +31,7 @@ All values are integers. The standard's functions of section 4.7
 - ``Clip3(lo, hi, x)`` limits ``x`` to ``[lo, hi]``.
 - ``FloorLog2(x)`` is the position of the leading one of ``x > 0``.
 
-One more is the unit's own. ``Reduce8(x, n) = Clip3(-128, 127, Round2Signed(x, n))``
+We add one of our own. ``Reduce8(x, n) = Clip3(-128, 127, Round2Signed(x, n))``
 reduces a gradient or difference to 8 bits signed.
 
 Sample formats
@@ -246,7 +246,7 @@ Arithmetic implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL may compute any of the steps above in another order or form as long as
-every result is the same bit for bit. The RTL takes three freedoms.
+every result is the same bit for bit. We use three freedoms.
 
 - The squares ``u^2``, ``v^2`` and ``b^2`` are squarers, which need about half
   the partial products of a multiplier ("Generating high-performance
@@ -360,7 +360,7 @@ Latency and throughput
 The unit never stalls. A column is sampled at a rising edge ``E`` of
 ``clk_core``. Each output column (interior and not padding) is driven on
 ``out_data`` from edge ``E + 30``, so the receiver samples it at ``E + 31``,
-whatever the block's mode, size or gaps. This is a column latency of 31
+whatever the block's mode, size or gaps. We call this a column latency of 31
 cycles, counted from the cycle in which the column is on the input ports to
 the cycle in which it is on ``out_data``. The subblock
 latency, from the cycle in which a subblock's last column is on the ports to
@@ -403,7 +403,7 @@ cycles, rows 0 to 3 then rows 4 to 7. Rows 4 to 7 then trail by a cycle through
 the trees, and the output column needs both halves, which adds three cycles.
 The subblock latency would be 27 with nothing kept for placement, and a 64 x 64
 block would take 1,056 cycles, so the throughput goal would have to be
-rewritten. The unit keeps 8 lanes after the first synthesis, for the reasons given
+rewritten. We kept 8 lanes after the first synthesis, for the reasons given
 in the run records.
 
 Delay buffer
