@@ -258,7 +258,15 @@ Run 10 caught 26 of 30 mutants over all modules and 19 of 20 in control
 logic, within the bars of 85% and 70%. Three survivors of earlier runs got
 better tests (a cut mask-store write, a burst of unsolved subblocks, the
 test-mode reset bypass, and the read data after a write), and each new test
-was seen to fail on its mutant. These remain:
+was seen to fail on its mutant.
+
+One survivor of run 10 got a better test after it. Bit 17 of the y multiplier's low partial product stuck at 1
+adds 2^17 to a product that is rounded by 37 bits, so it shows only within 2^17 of a rounding boundary, which no case reached. The refine_sizes run
+now ends with one subblock per axis whose quotient product lies just under such a boundary, found by a search in
+the case generator and checked through the model. On the simulator the run fails on that mutant (15 column
+errors) and on the same fault in the x multiplier (13), and passes on the RTL. A function run of the sign-off
+(``--only lock,design,bench,coverage,mutants`` at commit adb7734) then caught 27 of 30 mutants, this one by
+refine_sizes, and 19 of 20 in control logic, with line and branch coverage at 99.8% and 99.7%. These remain:
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +284,6 @@ was seen to fail on its mutant. These remain:
    * - reset value of lane 0's refine copy at S3 inverted
      - It opens one clock gate during reset. The registers behind it are
        overwritten by the next refined column before any use.
-   * - bit 17 of the y offset's low partial product stuck at 1
-     - It adds 2^17 to a product that is rounded by 37 bits, so it shows
-       only within 2^17 of a rounding boundary. No case reaches one, and a
-       directed case would need sums chosen through the whole solver.
    * - acknowledge not cleared by the register-port reset (control)
      - The requester holds ``reg_req`` low during the reset, so the core
        drops the acknowledge within a few core cycles, long before the
