@@ -645,6 +645,8 @@ There are eight chains of about equal length, from ``scan_in[k]`` to
 ``scan_out[k]``, stitched in placement order. The ``clk_reg`` flops sit at the
 end of one chain behind a lockup latch. ``scan_mode`` bypasses the reset
 synchronizers, so ``rst_core_n`` and ``rst_reg_n`` act directly during a test.
+The registers take them at their clock edges, so a reset made in a test must
+span at least one rising edge of each clock that it resets.
 The clock gates take ``scan_en`` as their test enable and are open during
 shift.
 

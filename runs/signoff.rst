@@ -266,7 +266,18 @@ now ends with one subblock per axis whose quotient product lies just under such 
 the case generator and checked through the model. On the simulator the run fails on that mutant (15 column
 errors) and on the same fault in the x multiplier (13), and passes on the RTL. A function run of the sign-off
 (``--only lock,design,bench,coverage,mutants`` at commit adb7734) then caught 27 of 30 mutants, this one by
-refine_sizes, and 19 of 20 in control logic, with line and branch coverage at 99.8% and 99.7%. These remain:
+refine_sizes, and 19 of 20 in control logic, with line and branch coverage at 99.8% and 99.7%.
+
+The control survivor leaves the core-side acknowledge out of the register-port reset. In the functional mode it
+changes nothing at the ports, because the requester holds ``reg_req`` low during the reset and the core drops
+the acknowledge within a few core cycles, long before the ``clk_reg`` side leaves its own reset. The bench now
+checks that ``reg_ack`` never rises while ``reg_req`` is low, drops a read held by a core reset with a
+register-port reset, and, with ``scan_mode`` high and both clocks at 10 ns, resets the port over one edge of each
+clock while an acknowledged read still holds ``reg_req`` high. Only that last step shows this mutant: the
+register_reset run then fails on it with ``reg_ack`` high after the reset. The step rests on the rule that a
+reset made in a test spans at least one rising edge of each clock it resets, which the interface description
+now states. A function run at commit c245d7f (``--only lock,design,bench,coverage,mutants,gatesim``) passed the
+bench on the RTL and the netlists and caught 27 of 30 mutants and all 20 judged in control logic. These remain:
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +295,6 @@ refine_sizes, and 19 of 20 in control logic, with line and branch coverage at 99
    * - reset value of lane 0's refine copy at S3 inverted
      - It opens one clock gate during reset. The registers behind it are
        overwritten by the next refined column before any use.
-   * - acknowledge not cleared by the register-port reset (control)
-     - The requester holds ``reg_req`` low during the reset, so the core
-       drops the acknowledge within a few core cycles, long before the
-       ``clk_reg`` side leaves its own reset.
 
 Release run
 -----------
