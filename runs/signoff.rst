@@ -304,3 +304,19 @@ and ran the sign-off and the project's own checks on it. The flow's figures were
 +15.5 ps and hold +9.7 ps after the ECO), and the sign-off ended in ``SIGNOFF PASS cpb: 29 passed``, with the
 record check finding every figure within 2% of ``signoff.csv``. The scan flush, four-state reset, fanout,
 SLVT and floorplan checks passed on the rebuilt layout.
+
+The release run was made again at commit b214b20, which holds the new bench steps and the cell-list order of
+the netlist simulations. It took 45 minutes, rebuilt the same layout (setup +15.5 ps and hold +9.7 ps after the
+ECO) and ended in ``SIGNOFF PASS cpb: 29 passed``, with setup +17.9 ps at SS and hold +9.8 ps at FF as in run 10,
+27 of 30 mutants and every judged control mutant caught, and line and branch coverage at 99.8% and 99.7%. The
+project's own checks passed on it:
+
+::
+
+  SIGNOFF PASS cpb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  scan flush of every chain in build/flow/cpb.v
+  PASS  four-state reset of .../build/synth/cpb.v
+  PASS  four-state reset of build/flow/cpb.v
+  PASS  offset and mode copy registers within 24 loads in build/flow/final.def
+  PASS  SLVT share within 32% in build/flow/final.def
+  check_floorplan: all passed
