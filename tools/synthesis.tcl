@@ -1,5 +1,5 @@
 # gatesyn script, run by tools.mk as: gatesyn tools/synthesis.tcl
-# Reads RTL_FILES, SDC_FILE, SYNTH_DIR, PLATFORM_DIR and NUM_THREADS from the environment.
+# Reads RTL_FILES, SDC_FILE, SYNTH_DIR, PLATFORM_DIR, NUM_THREADS and optionally LANES from the environment.
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -43,7 +43,13 @@ set_keep_registers
 # SLVT cells count as this much larger than their LVT twins.
 set_layout_estimate -figures {leak_price 0.3}
 
-read_verilog -top cpb {*}$::env(RTL_FILES)
+# LANES, when set, overrides the RTL's lane count, so that both legal values go through the same script.
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    lappend parameters -G LANES=$::env(LANES)
+}
+
+read_verilog -top cpb {*}$parameters {*}$::env(RTL_FILES)
 link_design cpb
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
