@@ -412,6 +412,14 @@ def decode_descriptor(descriptor, refine_enable, number=0):
         allowed = WEDGE_SIZES if plane == LUMA else (4, 8, 16)
         bad = width not in allowed or height not in allowed
 
+    # inter-intra excludes 1:4 and 4:1 shapes
+    if not bad and compound == INTERINTRA:
+        bad = width == 4 * height or height == 4 * width
+
+    # the mask store holds a 32x32 chroma mask
+    if not bad and compound == DIFFERENCE and plane != LUMA:
+        bad = width_code == 4 or height_code == 4
+
     if bad:
         compound = AVERAGE
     refine = (
@@ -442,7 +450,8 @@ def decode_descriptor(descriptor, refine_enable, number=0):
 
 # STREAM MODEL
 
-COLUMN_LATENCY = 31
+LANE_COUNTS = (4, 8)
+COLUMN_LATENCY = {8: 31, 4: 40}
 CTRL_SETTLE_CYCLES = 200
 
 ERROR_MISSING_INPUT = 1 << 0
@@ -450,6 +459,7 @@ ERROR_NO_BLOCK = 1 << 1
 ERROR_GAP = 1 << 2
 ERROR_EARLY_START = 1 << 3
 ERROR_DESCRIPTOR = 1 << 4
+ERROR_EARLY_COLUMN = 1 << 5
 
 ACTION_CTRL_WRITE = 1
 ACTION_CORE_RESET = 2
@@ -484,6 +494,7 @@ class Column:
     intra: tuple
     left: "Column" = None
     right: "Column" = None
+    right_odd: "Column" = None  # the odd rows' right neighbour, see run_stream
     lost: bool = False
 
     @property
@@ -527,7 +538,15 @@ class MaskStore:
         return self.entries[row][column] + mask_base(self.mask_type)
 
 
-def run_stream(cycles):
+def column_spacing(lanes):
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"{lanes} lanes, expected one of {LANE_COUNTS}")
+    return 8 // lanes
+
+
+def run_stream(cycles, lanes=4):
+    spacing = column_spacing(lanes)
+    latency = COLUMN_LATENCY[lanes]
     count = len(cycles)
     result = StreamResult(
         expect_out=[0] * count,
@@ -552,11 +571,10 @@ def run_stream(cycles):
     for index, cycle in enumerate(cycles):
         opcode = cycle.action >> 12
         argument = cycle.action & 0xFFF
+        # a column in the cycle the reset starts is ignored
         if opcode == ACTION_CORE_RESET:
-            if cycle.pred0_valid:
-                raise ValueError(f"cycle {index}: a core reset line carries no column")
             for column in reversed(events):
-                if column == "reset" or column.cycle + COLUMN_LATENCY <= index:
+                if column == "reset" or column.cycle + latency <= index:
                     break
                 column.lost = True
             events.append("reset")
@@ -578,7 +596,10 @@ def run_stream(cycles):
 
         errors = 0
         accepted = False
-        if cycle.pred0_valid:
+        early = spacing > 1 and previous_accepted_cycle == index - 1
+        if cycle.pred0_valid and early:
+            errors |= ERROR_EARLY_COLUMN
+        elif cycle.pred0_valid:
             if cycle.pred_start:
                 if block_open:
                     errors |= ERROR_EARLY_START
@@ -598,7 +619,7 @@ def run_stream(cycles):
                 accepted = True
             elif block is not None:
                 errors |= ERROR_NO_BLOCK
-        elif block_open and position != 0 and previous_accepted_cycle == index - 1:
+        elif block_open and position != 0 and previous_accepted_cycle == index - spacing:
             errors |= ERROR_GAP
 
         if accepted:
@@ -620,8 +641,12 @@ def run_stream(cycles):
                 intra=tuple(value & 0x3FF for value in cycle.intra),
                 left=previous_column,
             )
-            if previous_column is not None and previous_accepted_cycle == index - 1:
+            if previous_column is not None and previous_accepted_cycle == index - spacing:
                 previous_column.right = column
+            # With 4 lanes the odd rows form their gradients a cycle after the even rows, from the same port
+            # register, so a column that comes one cycle late (a gap inside a strip) is their right neighbour.
+            elif previous_column is not None and spacing == 2 and previous_accepted_cycle == index - 3:
+                previous_column.right_odd = column
             previous_column = column
             previous_accepted_cycle = index
             result.columns[index] = column
@@ -645,6 +670,8 @@ def run_stream(cycles):
     for column in result.columns.values():
         if column.right is None:
             column.right = column
+        if column.right_odd is None:
+            column.right_odd = column.right
 
     # SOLVER for every complete subblock of a refined block
     for key, columns in subblocks.items():
@@ -656,10 +683,10 @@ def run_stream(cycles):
 
         # latency flags only where the subblock came without a gap and leaves
         first = columns[0].cycle
-        steady = all(column.cycle == first + step for step, column in enumerate(columns))
+        steady = all(column.cycle == first + spacing * step for step, column in enumerate(columns))
         if steady and not any(column.lost for column in columns):
             result.sub_first[first] = 1
-            result.sub_last[first + 7] = 1
+            result.sub_last[columns[7].cycle] = 1
 
     # PASS 2: outputs in order, mask store kept in step
     store = MaskStore()
@@ -679,19 +706,19 @@ def run_stream(cycles):
         if column.output and not column.lost:
             result.expect_out[column.cycle] = 1
             start = int(column.strip == 0 and column.position == 1)
-            result.outputs.append((start, column_output(column, store, result.offsets)))
+            result.outputs.append((start, column_output(column, store, result.offsets, spacing)))
     return result
 
 
 def column_gradients(column):
     left = column.left
-    right = column.right
     weight0 = column.block.weight0
-    return [
-        gradient_sample(left.pred0, column.pred0, right.pred0,
-                        left.pred1, column.pred1, right.pred1, row, weight0)
-        for row in range(8)
-    ]
+    samples = []
+    for row in range(8):
+        right = column.right_odd if row % 2 else column.right
+        samples.append(gradient_sample(left.pred0, column.pred0, right.pred0,
+                                       left.pred1, column.pred1, right.pred1, row, weight0))
+    return samples
 
 
 def update_mask_store(store, pairs, column):
@@ -712,7 +739,7 @@ def update_mask_store(store, pairs, column):
         store.write((8 * column.strip + r) // 2, j // 2, average)
 
 
-def column_output(column, store, offsets):
+def column_output(column, store, offsets, spacing):
     block = column.block
     j = column.position - 1
     rows = min(8, block.height - 8 * column.strip)
@@ -722,11 +749,14 @@ def column_output(column, store, offsets):
         key = (block.number, column.strip, j // 8)
         offset_x, offset_y, last_cycle = offsets.get(key, (0, 0, column.cycle))
 
-        # offsets reach the blend stage only when the last column came at most 7 cycles later
-        if last_cycle - column.cycle > 7:
-            offset_x, offset_y = 0, 0
+        # Offsets reach the blend stage only when the last column came within seven column slots. With 4 lanes
+        # the odd rows reach it a cycle after the even rows, so they have a cycle more.
         for r, sample in enumerate(column_gradients(column)[:rows]):
-            samples[r] = refined_sample(sample.s, sample.gdx, sample.gdy, offset_x, offset_y)
+            window = 7 * spacing + (r % 2 if spacing == 2 else 0)
+            if last_cycle - column.cycle > window:
+                samples[r] = refined_sample(sample.s, sample.gdx, sample.gdy, 0, 0)
+            else:
+                samples[r] = refined_sample(sample.s, sample.gdx, sample.gdy, offset_x, offset_y)
         return samples
 
     for r in range(rows):
