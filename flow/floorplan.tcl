@@ -19,13 +19,13 @@ foreach inst [$block getInsts] {
     set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The outline was fixed at RTL freeze: the frozen netlist's 11,764 um2 at 54% and 1.3:1 gives 480 rows and 3132
-# sites inside a 1.08 um margin, a die of 171.288 x 131.760 um. The specification derives it.
+# Until the RTL freeze the outline follows the netlist: 54% utilization on a 1.3:1 core inside a 1.08 um margin.
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.08
-set rows 480
-set sites 3132
+set core_area [expr {$netlist_area / 0.54}]
+set rows [expr {int(round(sqrt($core_area / 1.3) / $row_height))}]
+set sites [expr {int(round(1.3 * $rows * $row_height / $site_width))}]
 
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
@@ -113,28 +113,33 @@ proc bits {name first last} {
     return $result
 }
 
-set west_bands 11
-set band [expr {$core_height / $west_bands}]
+# Lane k takes rows 2k and 2k + 1, so the west edge below the block controls is cut into four lane bands. A band
+# holds its two rows, and the first and last bands also take the border rows above and below the strip.
+set west_top [expr {$core_uy - 6.0}]
+set band [expr {($west_top - $core_ly) / 4}]
 set controls [concat pred_start pred0_valid pred1_valid [bits pred_desc 0 47]]
 place_column $controls M4 0 [expr {$core_uy - 0.5}] [expr {$pin_pitch / 2}]
-for {set sample 0} {$sample < 10} {incr sample} {
+foreach lane {0 1 2 3} samples {{0 1 2} {3 4} {5 6} {7 8 9}} {
     set ports {}
-    for {set bit [expr {16 * $sample}]} {$bit < 16 * $sample + 16} {incr bit} {
-        lappend ports "pred0_data\[$bit\]" "pred1_data\[$bit\]"
+    foreach sample $samples {
+        for {set bit [expr {16 * $sample}]} {$bit < 16 * $sample + 16} {incr bit} {
+            lappend ports "pred0_data\[$bit\]" "pred1_data\[$bit\]"
+        }
     }
-    place_column $ports M4 0 [expr {$core_uy - ($sample + 1) * $band - 0.5}] $pin_pitch
+    set height [expr {[llength $ports] * $pin_pitch}]
+    place_column $ports M4 0 [expr {$west_top - $lane * $band - ($band - $height) / 2}] $pin_pitch
 }
 
 # Intra samples enter on the west half of the north edge, row 0 first from the west.
 place_row [concat intra_valid [bits intra_data 0 79]] M5 [expr {$core_lx + 4.0}] $die_height $pin_pitch
 
-# Output samples leave east in row order from the north.
-set east_bands 9
-set band [expr {$core_height / $east_bands}]
+# Output samples leave east in row order from the north, rows 2k and 2k + 1 in the band of lane k.
+set band [expr {($core_uy - 4.0 - $core_ly) / 4}]
 place_column {out_valid out_start} M4 $die_width [expr {$core_uy - 0.5}] $pin_pitch
-for {set row 0} {$row < 8} {incr row} {
-    place_column [bits out_data [expr {10 * $row}] [expr {10 * $row + 9}]] M4 $die_width \
-        [expr {$core_uy - ($row + 1) * $band - 0.5}] $pin_pitch
+for {set lane 0} {$lane < 4} {incr lane} {
+    set ports [bits out_data [expr {20 * $lane}] [expr {20 * $lane + 19}]]
+    set height [expr {[llength $ports] * $pin_pitch}]
+    place_column $ports M4 $die_width [expr {$core_uy - 4.0 - $lane * $band - ($band - $height) / 2}] $pin_pitch
 }
 
 # Register port in the south-west corner, then scan, then the clocks and resets with clk_core at the middle.
