@@ -10,6 +10,13 @@ made are merged. The plan was then fixed, and the fixes stand in the
 specification. A second reading of the specification, by reading only, found
 the cases S1 to S4, which were fixed in the same way.
 
+When the block was taken to four lanes, the plan's derivation for four lanes
+was reviewed in the same way by one reader, given only the requirements, the
+plan and the sign-off limits, who hunted faults of all three kinds. The
+findings that held are L2 to L4, and two other points needed no change. A
+reading of the landed 8-lane repository, with no flow run, found the cases W1
+to W7.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -66,8 +73,8 @@ the cases S1 to S4, which were fixed in the same way.
      - high
      - Blocks 4 wide are sent padded to 8 interior columns, and the padding
        gives no output. Every subblock is then 8 columns wide, and the
-       subblock latency is 24 in every case. Fixed in the specification
-       (Block format).
+       subblock latency is the same in every case (24 with 8 lanes, 26 with
+       4). Fixed in the specification (Block format).
      - small_chroma run with 4 x 4, 4 x 8 and 8 x 4 chroma,
        and the ``bench_max_latency_cycles`` and ``latency_spread_cycles`` goals
    * - R5
@@ -76,13 +83,13 @@ the cases S1 to S4, which were fixed in the same way.
        every per-column figure would give a latency of 48. Worked stage by
        stage, the latency is 26 to 27 cycles with no margin for placement.
      - medium
-     - The 4-lane latency is derived as 27 cycles, and the limits stay at
-       8 lanes. If the first synthesis chooses 4 lanes, the throughput goal is
-       rewritten for 1056 cycles with its reason before the flow goes on.
-       Fixed in the specification (Latency and throughput), which builds
-       8 lanes only.
-     - runs/ record of the first synthesis, and the
-       ``bench_max_latency_cycles`` goal
+     - The 4-lane latency was derived stage by stage as 27 cycles, and the
+       throughput goal was to be rewritten for 1056 cycles if 4 lanes were
+       chosen. The specification (Latency and throughput) now builds 4 lanes
+       (W1). At 4 lanes the four-input column trees and the accumulator share
+       one stage, so the latency is 26 cycles, one under the limit.
+     - run records of the first synthesis and of the lane count synthesis,
+       and the ``bench_max_latency_cycles`` goal
    * - R6
      - The latency goal read a figure from the workload run alone, so an
        inter-intra run at 25 cycles beside a workload run at 24 would pass.
@@ -129,9 +136,10 @@ the cases S1 to S4, which were fixed in the same way.
        frame of only 8 x 8 blocks at 8K120 needs 1.37 G cycles per second,
        and 1.9 G with padding, against 1.125 G.
      - low
-     - 8K120 is claimed for blocks of 16 x 16 and larger only, and the
-       interface description gives the small-block figure in its integration
-       notes. Fixed in the specification (Latency and throughput).
+     - 8K120 is claimed for blocks of 16 x 16 and larger only (8K60 with
+       4 lanes), and the interface description gives the small-block figure in
+       its integration notes. Fixed in the specification (Latency and
+       throughput).
      - workload run, block cycles figure
    * - R11
      - The cells limit of 100,000 is twice the estimate of about 50,000, so a
@@ -182,6 +190,109 @@ the cases S1 to S4, which were fixed in the same way.
        Register-port reset).
      - core_reset and register_reset runs, which sweep a reset across an
        access
+   * - L2
+     - The zero-spread latency goal fails on a correct design. A refined
+       subblock has its columns 0 to 4 at cycles 100 to 108, then a gap inside
+       the strip puts columns 5 to 7 at 111, 113 and 115. Every column still
+       leaves 40 cycles after it came, so the first output column is at 140
+       and the subblock latency is 25 against 26 elsewhere. A bench run of the
+       8-lane build beside it would print 24. Either gives a spread above
+       zero.
+     - medium
+     - The latency figure is taken over subblocks that carry no protocol
+       error, and it is 26 with 4 lanes, one cycle under the limit. The
+       column latency (40 cycles with 4 lanes) is asserted for every accepted
+       column in every run, error runs included. The short bench run of the
+       8-lane build stays outside the sign-off's bench. Fixed in the
+       specification (Latency and throughput) and the interface description
+       (Output).
+     - the column latency assertion and the latency figure of every bench
+       run, over subblocks without an error, the errors, gaps, early_column
+       and parity runs, and the short 8-lane run lanes8 outside the sign-off's
+       bench (``make bench8``)
+   * - L3
+     - The small-block throughput was understated. The figure of 1.37 G cycles
+       per second for frames of 8 x 8 blocks assumed 4 x 4 chroma strips of
+       6 columns, but 4-wide chroma is always padded to 8 interior columns,
+       10 with its borders. Such a frame needs 622 M for luma and 1,244 M for
+       chroma, 1.87 G. Frames of 16 x 8 blocks need 1.18 G and frames of
+       8 x 16 or 8 x 32 blocks 1.24 G, all above the 1,125 M of a pipe.
+     - low
+     - The specification states 1.87 G, 1.18 G and 1.24 G (Throughput), and
+       the integration notes list them per block shape.
+     - integration notes
+   * - L4
+     - The plan's text had the solver start one cycle later than with 8 lanes,
+       while its budget starts it 10 cycles after the last column against 8.
+       A buffer delay derived from the text gives a 26-cycle budget and reads
+       every column one cycle early.
+     - low
+     - The solver start is derived stage by stage, and the text and the
+       budget agree. Column c + 1 comes two cycles after c, and the odd rows
+       trail the even rows by a cycle, which adds two cycles. The four-input
+       column trees and the accumulator share one stage, which takes one back,
+       so the solver starts one cycle later than with 8 lanes and the 4-lane
+       latency is 26. Fixed in the specification (Half-column sequencing),
+       which also derives the buffer delay from the budget (Delay buffer).
+     - latency figure of every bench run, and the column latency assertion
+   * - W1
+     - The block was built over its size. The 8-lane netlist counted 63,069
+       cells after synthesis and 73,486 placed, against about 50,000, while a
+       4-lane unit was estimated near 44,000, which is nearer. The
+       throughput goal was locked for 8 lanes, which kept the block at 8.
+     - high
+     - The throughput goal now reads 1,056 cycles per 64 x 64 block, and the
+       block is built at the lane count nearest the estimate, ``LANES`` = 4.
+       Synthesized with the same script and settings, 4 lanes gave 48,260
+       cells and 8 lanes 63,150. ``LANES`` = 8 stays legal as the faster
+       grade and is not laid out. Fixed in the specification (Latency and
+       throughput).
+     - the Lane count synthesis record in runs/, and the 4-lane layout
+   * - W2
+     - A chroma difference-weighted block 64 wide or high has no luma block in
+       this unit to take its mask from. The specification left its weights
+       undefined and counted no error.
+     - low
+     - Such a descriptor is bad, counted like the other reserved combinations,
+       and its block is processed as an unrefined average block. Fixed in the
+       specification (Block descriptor).
+     - errors run, and the model unit tests
+   * - W3
+     - The standard excludes inter-intra at 8 x 32 and 32 x 8 (4 x 16 and
+       16 x 4 for chroma), and the unit accepted these sizes as inter-intra.
+     - low
+     - Such a descriptor is bad, counted like the other reserved combinations.
+       Fixed in the specification (Block descriptor).
+     - errors run, and the model unit tests
+   * - W4
+     - The timing views lack the register-port paths. Paths that pass through
+       or end at a timing exception are left out of the Liberty views, so an
+       integrator who times the top with the SS and FF views has no arcs for
+       the register port and the resets.
+     - medium
+     - Every port gets its timing in both views, or a pending row and a figure
+       in the integration notes.
+     - hand-off views
+   * - W5
+     - The layout picture colours cells by unit, and nothing says which colour
+       is which unit.
+     - low
+     - A legend in the picture.
+     - layout picture legend
+   * - W6
+     - The equivalence check has never been seen to find a difference. Its
+       only bad input, one gate changed, ended undecided at the time budget.
+       That counts as a failure, but it is not a counterexample.
+     - low
+     - A bad input on which the check fails with a counterexample.
+     - equivalence bad-input cases
+   * - W7
+     - Chip integration had no integration notes of their own. The documents
+       were the specification, the interface description, whose last section
+       held a few notes for the decoder top, and this table.
+     - medium
+     - Integration notes written as their own document.
+     - integration notes
 
 The readers also recomputed the following and found them sound:
 
@@ -195,3 +306,32 @@ The readers also recomputed the following and found them sound:
 - the port budgets against the edge registers, and the M7 capacity for the
   wires that cross the center
 - the low phase of the four-phase handshake against the core clock
+
+At four lanes the reader recomputed the following and found them sound:
+
+- 1056 cycles per 64 x 64 block, and 778 M cycles per second at 8K60
+- the plan's 4-lane stages adding to exactly 27 cycles, and its column
+  latency of 41
+- the 256-bit buffer width, and about 28 to 30 entries in flight
+- the reuse of the offset registers, since the next subblock's offsets arrive
+  in the cycle after the last odd rows use the current ones
+- mask store reads at least 12 cycles after the write for an 8 x 8 chroma
+  block that follows its luma block
+- strips that start on either cycle parity against the two-cycle spacing
+- pin counts of 371 west, 81 north, 82 east and 95 south
+- a core of 143 x 110 um for 8,500 um2 at 54%, and the M6 crossing of the
+  macro pairs
+
+The RTL has since put the four-input column trees and the accumulator in one
+stage, which brings the 4-lane budget to 26 cycles, the column latency to 40
+and the buffer's read address to 27 behind its write address. The
+specification (Half-column sequencing and Delay buffer) derives these, and
+every bench run checks the two latencies.
+
+The cases S1 to S4 do not depend on the lane count, and the same runs cover
+them with 4 lanes: core_reset for S1 and S4, overshoot for S2, masks_chroma
+for S3 and register_reset for S4. The masks_chroma run also covers the mask
+store write that is formed from two half-columns with 4 lanes.
+
+The runs and checks named for L2 to L4 and W1 to W7 are those of the 4-lane
+build.

@@ -10,6 +10,11 @@ outputs is fixed in the specification. This note gives what is seen at the
 pins, and it is written so that the testbench and the decoder top can be built
 from it.
 
+The macro is built with ``LANES`` = 4, so it takes a column every two cycles.
+The RTL also accepts ``LANES`` = 8, the faster speed grade, which takes a
+column in every cycle. The pins are the same in both. Where the faster grade
+behaves differently, this note says so.
+
 Ports
 -----
 
@@ -194,8 +199,12 @@ Streams
 Column format
 ~~~~~~~~~~~~~
 
-A column is taken at each rising edge of ``clk_core`` at which ``pred0_valid``
-is high. The other qualifiers are looked at only in such a cycle.
+A column is offered at each rising edge of ``clk_core`` at which
+``pred0_valid`` is high. The other qualifiers are looked at only in such a
+cycle. An offered column is accepted when it is taken into a block. That
+needs three things. The core must accept columns again after any reset
+(Resets), the column must not be early (Blocks, strips and gaps), and it must
+either have ``pred_start`` high or belong to an open block.
 ``pred1_valid`` says that ``pred1_data`` carries the same column, and
 ``intra_valid`` says the same of ``intra_data``. ``pred_start`` and
 ``pred_desc`` are also looked at only with ``pred0_valid``.
@@ -242,14 +251,34 @@ descriptor.
 A block of ``W`` x ``H`` samples is sent as strips of 8 rows, top strip first.
 A block 4 high is one strip. Each strip has ``Wp + 2`` columns with
 ``Wp = max(W, 8)``: the left border column, ``Wp`` interior columns and the
-right border column. The columns of one strip come on consecutive cycles.
+right border column. The columns of one strip come exactly two cycles apart,
+with ``pred0_valid`` high in one cycle and low in the next. In the faster grade
+they come on consecutive cycles.
 
-- Gaps, cycles with ``pred0_valid`` low, may fall between strips and between
-  blocks, of any length. A block may also start in the cycle after the last
-  column of the block before it.
-- A gap inside a strip is a protocol error. So is a ``pred_start`` before the
-  open block's last column. The outcome of each error is given in the
-  specification (Protocol errors).
+- Gaps may fall between strips and between blocks, of any length. A gap is a
+  run of cycles with ``pred0_valid`` low beyond the one low cycle that follows
+  every column. A strip or block may start two cycles after the column before
+  it or in any later cycle, so it may start on either cycle parity. In the
+  faster grade it may start in the cycle after the column before it.
+- A column in the cycle right after an accepted column is early. It is
+  rejected. It gives no output and changes no block state. Its
+  ``pred_start``, if high, starts nothing and is not counted as a block, and
+  its descriptor is not sampled. The early column sets STATUS bit 5
+  (EARLY_COLUMN) and no other error, and ERROR_COUNT adds one in its cycle.
+  The cycle after a rejected column is judged as usual, so a column there is
+  accepted if it would be otherwise. The faster grade has no early columns.
+- With a strip begun and not yet finished, a cycle without a column exactly
+  two cycles after the last accepted column is a gap inside a strip
+  (STATUS bit 2). It is found once, in that cycle, however long the gap
+  lasts. The low cycle right after an accepted column is no error. In the
+  faster grade the gap is found in the cycle right after the last accepted
+  column.
+- An early column that follows a column other than the last of its strip,
+  with no column in the cycle after it, therefore gives EARLY_COLUMN in its
+  own cycle and STRIP_GAP in the next.
+- A ``pred_start`` before the open block's last column is also a protocol
+  error. The outcome of each error is given in the specification (Protocol
+  errors).
 - A block 4 wide has its samples in interior columns 0 to 3. Interior columns
   4 to 7 are padding, whose content is free.
 - A block 4 high has its samples in rows 0 to 3. Rows 4 to 7 and both border
@@ -266,7 +295,8 @@ right border column. The columns of one strip come on consecutive cycles.
   from the last difference-weighted luma block accepted before it, so other
   blocks may come in between.
 
-Without gaps a block takes the following number of cycles.
+Without gaps a block takes the following number of cycles, from its first
+column to the first column of a block that follows at once.
 
 .. list-table::
    :header-rows: 1
@@ -275,49 +305,64 @@ Without gaps a block takes the following number of cycles.
      - Strips
      - Columns per strip
      - Cycles
+     - Cycles, faster grade
    * - 64 x 64
      - 8
      - 66
+     - 1,056
      - 528
    * - 32 x 32
      - 4
      - 34
+     - 272
      - 136
    * - 16 x 16
      - 2
      - 18
+     - 72
      - 36
    * - 8 x 8
      - 1
      - 10
+     - 20
      - 10
    * - 4 x 4 (padded)
      - 1
      - 10
+     - 20
      - 10
 
 Output
 ~~~~~~
 
-``out_valid`` is high for one cycle for each output column. An output column
-is made from every interior column that is not padding, and border columns and
-padding give none, as do columns that are dropped or ignored. ``out_data``
-carries the rows in the layout above, and rows outside the block are driven as
-zero (rows 4 to 7 of a block 4 high). ``out_start`` is high with the first
-output column of each block and low in every other cycle. ``out_data`` has no
-meaning while ``out_valid`` is low.
+``out_valid`` is high for one cycle for each output column, and the whole
+column is on ``out_data`` in that cycle. In a steady strip the output columns
+leave two cycles apart, like the input columns. An output column is made from
+every accepted interior column that is not padding, and border columns and
+padding give none, as do columns that are dropped, rejected or ignored.
+``out_data`` carries the rows in the layout above, and rows outside the block
+are driven as zero (rows 4 to 7 of a block 4 high). ``out_start`` is high with
+the first output column of each block and low in every other cycle.
+``out_data`` has no meaning while ``out_valid`` is low.
 
-The column latency is fixed at 31 cycles. A column sampled at edge ``E`` is on
-the output from edge ``E + 30``, for the receiver to sample at edge ``E + 31``.
-This holds for every mode, block size, gap and protocol error, so the output
-repeats the input's gaps. Border columns and padding add cycles with
-``out_valid`` low, at least two at each strip boundary. Output columns leave in
-the order in which their input columns came.
+The column latency is fixed at 40 cycles (31 in the faster grade). A column
+sampled at edge ``E`` is on the output from edge ``E + 39``, for the receiver
+to sample at edge ``E + 40``. This holds for every mode, block size, gap and
+protocol error, so the output repeats the input's spacing and gaps. Border
+columns and padding add cycles with ``out_valid`` low, at least five at each
+strip boundary (two in the faster grade). Output columns leave in the order in
+which their input columns came.
 
-The subblock latency is 24 cycles, counted from the edge at which a subblock's
-last column is sampled to the edge at which the receiver samples that
-subblock's first output column. The limit is 27. Every subblock is 8 columns
-wide, so the two latencies differ by exactly 7.
+The subblock latency is 26 cycles (24 in the faster grade), counted from the
+edge at which a subblock's last column is sampled to the edge at which the
+receiver samples that subblock's first output column. The limit is 27. Every
+subblock is 8 columns wide, so the two latencies differ by exactly 14 (7 in
+the faster grade). This holds for a subblock whose columns came without a
+protocol error. A gap inside a strip delays the subblock's last column while
+each column still leaves at the column latency, so it shortens the subblock
+latency. A subblock whose first five columns come at cycles 100 to 108 and,
+after a gap, its last three at 111, 113 and 115 has its first output column at
+140, 25 cycles after its last column.
 
 The output has no backpressure. The receiver must take a column in every cycle
 in which ``out_valid`` is high.
@@ -443,7 +488,12 @@ acknowledged, including the unused ones.
      - BAD_DESCRIPTOR
      - a descriptor outside the allowed sets
    * - STATUS
-     - 31:5
+     - 5
+     - EARLY_COLUMN
+     - a column in the cycle right after an accepted column, never set in the
+       faster grade
+   * - STATUS
+     - 31:6
      - none
      - read as zero, writes ignored
    * - BLOCK_COUNT
@@ -457,11 +507,11 @@ acknowledged, including the unused ones.
 
 A STATUS bit is set by its error and cleared only by writing a one to it or by
 a core reset. A write of zero leaves a bit as it is. An accepted ``pred_start``
-is one sampled with ``pred0_valid`` while the core is out of reset, and it
-counts whether or not its descriptor is bad and whether or not it ends an open
-block early. A gap inside a strip is found once, in its first cycle, however
-long it lasts. A write to a counter loads ``reg_wdata``, and counting goes on
-from there.
+is one sampled with ``pred0_valid`` on a column that is accepted, so never on
+an early column, and it counts whether or not its descriptor is bad and whether
+or not it ends an open block early. A gap inside a strip is found once, in its
+first cycle, however long it lasts. A write to a counter loads ``reg_wdata``,
+and counting goes on from there.
 
 Resets
 ------
@@ -486,9 +536,10 @@ If ``rst_core_n`` is first sampled high at edge ``E1``, the first column that
 can be accepted is the one sampled at edge ``E3``. Columns sampled before
 ``E3`` are ignored without an error or a count. From ``E3`` on, columns before
 the first ``pred_start`` are dropped without counting an error. A block may
-start with the column sampled at ``E3``. Its first column is a border column,
-so the first output column after a core reset is sampled at ``E3 + 32`` at the
-earliest.
+start with the column sampled at ``E3``. Its first column is a border column
+and its first interior column comes two cycles later, so the first output
+column after a core reset is sampled at ``E3 + 42`` at the earliest
+(``E3 + 32`` in the faster grade).
 
 A register access that is pending during a core reset waits. It is performed
 no earlier than ``E3``, and then acknowledged as usual. An access that the core
@@ -558,10 +609,16 @@ accepts either outcome only where the order is free.
        repeats it. A repeated read or CTRL write gives the same result as one,
        and a repeated counter write or STATUS clear also acts on what was
        counted or found in between.
+   * - Two columns offered in consecutive cycles
+     - If the first is accepted, the second is an early column and is
+       rejected (STATUS bit 5). If the first was rejected, dropped or
+       ignored, the second is judged as usual. In the faster grade both are
+       judged as usual.
    * - Delay buffer read and write
      - Both addresses advance in every ``clk_core`` cycle, gaps included, and
-       the read address trails the write address by a fixed count of about
-       22 entries. A read never meets a write on one address.
+       the read address trails the write address by a fixed count of 27
+       entries (21 in the faster grade). A read never meets a write on one
+       address.
    * - Mask store written by a difference-weighted luma block and read by a
        chroma block
      - A chroma block takes the mask of the last difference-weighted luma block
@@ -580,40 +637,44 @@ a reset of one has no effect on the other.
 Throughput
 ~~~~~~~~~~
 
-A 64 x 64 luma block with its two 32 x 32 chroma blocks takes 800 cycles, so
-one pipe needs 778 M cycles per second at 8K and 120 frames per second with
+A 64 x 64 luma block with its two 32 x 32 chroma blocks takes 1,600 cycles, so
+one pipe needs 778 M cycles per second at 8K and 60 frames per second with
 every block compound, against the 1,125 M that ``clk_core`` gives. Smaller
 blocks cost more cycles per sample, because every strip has two border columns
 and 4-wide chroma blocks are padded to 8.
 
-.. list-table:: Cycles for 8K at 120 frames per second, every block compound, 4:2:0
+.. list-table:: Cycles for 8K at 60 frames per second, every block compound, 4:2:0
    :header-rows: 1
 
    * - Luma block
      - Cycles, luma and both chroma blocks
      - Cycles per second
    * - 64 x 64
-     - 528 + 2 x 136 = 800
+     - 1,056 + 2 x 272 = 1,600
      - 778 M
    * - 32 x 32
-     - 136 + 2 x 36 = 208
+     - 272 + 2 x 72 = 416
      - 809 M
    * - 16 x 16
-     - 36 + 2 x 10 = 56
+     - 72 + 2 x 20 = 112
      - 871 M
    * - 16 x 8
-     - 18 + 2 x 10 = 38
+     - 36 + 2 x 20 = 76
      - 1.18 G
    * - 8 x 16
-     - 20 + 2 x 10 = 40
+     - 40 + 2 x 20 = 80
+     - 1.24 G
+   * - 8 x 32
+     - 80 + 2 x 40 = 160
      - 1.24 G
    * - 8 x 8
-     - 10 + 2 x 10 = 30
+     - 20 + 2 x 20 = 60
      - 1.87 G
 
-8K120 therefore holds for blocks of 16 x 16 and larger. A frame made only of
-8 x 8 blocks needs about 1.9 G cycles per second against 1.125 G, and the
-decoder top must plan for such frames.
+8K60 therefore holds for blocks of 16 x 16 and larger. A frame made only of
+8 x 8 blocks needs 1.87 G cycles per second against 1.125 G, and the decoder
+top must plan for such frames. The faster grade takes half the cycles of
+every row, so it gives the same cycles per second at 120 frames per second.
 
 Reset release
 ~~~~~~~~~~~~~

@@ -72,8 +72,11 @@ its columns are free, and the output drives them as zero. Every subblock is
 therefore 8 columns wide, and border columns, border rows and padding produce
 no output.
 
-Columns of one strip arrive on consecutive cycles. Gaps are allowed between
-strips and between blocks.
+Columns of one strip arrive exactly two cycles apart, and on consecutive cycles
+in the faster grade (see Lanes and speed grades). Gaps are allowed between
+strips and between blocks, and a strip or block may start on either cycle
+parity. The stream rules are given in the interface description (Blocks,
+strips and gaps).
 
 Block descriptor
 ----------------
@@ -131,10 +134,20 @@ distance-weighted, and both ``W`` and ``H`` are 8 or more. The refine bit is
 ignored on every other block.
 
 Wedge compound and inter-intra are defined for luma blocks with ``W`` and ``H``
-of 8, 16 or 32, and for their chroma blocks (4, 8 or 16). A descriptor outside
-these sets, or with a reserved plane, size code or compound type, is a bad
-descriptor. Its block is processed as an unrefined average block, with a size
-code above 4 taken as 4, and the error is counted.
+of 8, 16 or 32, and for their chroma blocks (4, 8 or 16). A descriptor is bad
+when any of the following holds:
+
+- the plane, a size code or the compound type is reserved
+- a wedge or inter-intra block has a size outside the sets above
+- an inter-intra block has one side four times the other (luma 8 x 32 and
+  32 x 8, chroma 4 x 16 and 16 x 4), which the standard excludes from
+  inter-intra
+- a chroma difference-weighted block has a width or height code of 4 (64),
+  since no luma block of this unit leaves a mask for it
+
+The block of a bad descriptor is processed as an unrefined average block, with
+a size code above 4 taken as 4, and the error is counted (STATUS bit 4). This
+holds at both lane counts.
 
 The chroma format is 4:2:0. The Cb and Cr blocks of a wedge or
 difference-weighted luma block follow that luma block, Cb first.
@@ -156,10 +169,15 @@ For row ``r`` (0 to 7) of interior column ``c`` and prediction ``i``:
 - ``gy_i = P_i[r+1][c] - P_i[r-1][c]``
 
 Rows -1 and 8 are the border rows. The left neighbour ``c-1`` is the last
-column accepted before ``c``. The right neighbour ``c+1`` is the column
-accepted in the next cycle, and ``c`` itself when that cycle is a gap. Gaps
-inside a strip are a protocol error, so a correct stream always has both
-neighbours.
+column accepted before ``c``. For the even rows (0, 2, 4 and 6) the right
+neighbour ``c+1`` is the next accepted column if it came exactly two cycles
+after ``c``, and ``c`` itself otherwise. The odd rows form their gradients a
+cycle later from the same port register, so their right neighbour is also the
+next accepted column if it came three cycles after ``c``. That happens only
+after a one-cycle gap inside a strip. In the faster grade every row takes the
+next accepted column if it came one cycle after ``c``, and ``c`` itself
+otherwise. Gaps inside a strip are a protocol error, so a correct stream always
+has both neighbours.
 
 With ``w0 = 8`` for an average block and the descriptor's weight for a
 distance-weighted one, and ``w1 = 16 - w0``:
@@ -236,11 +254,17 @@ With zero offsets an average block gives exactly the unrefined average below.
 A distance-weighted block with zero offsets rounds twice and can differ from
 the unrefined result by one.
 
-A column takes its subblock's offsets only if the subblock's last column is
-accepted at most 7 cycles after it, which always holds in a correct stream.
-Otherwise the column leaves with ``ox = oy = 0``. This happens after a gap
-inside a strip, which delays the subblock's last column, and for a subblock cut
-short by a new block, which is never solved.
+The even rows of a column take their subblock's offsets only if the
+subblock's last column is accepted at most 14 cycles after the column. The odd
+rows reach the blend stage a cycle later, so they take them if it is accepted
+at most 15 cycles after. In the faster grade the whole column takes them within
+7 cycles. A correct stream always meets these bounds. Otherwise the rows leave
+with ``ox = oy = 0``. This happens after a gap inside a strip, which delays the
+subblock's last column, and for a subblock cut short by a new block, which is
+never solved. After a one-cycle gap the two halves of a column can differ.
+With a subblock's columns at cycles 100, 102, ... 108, 111, 113 and 115, the
+column at 100 takes the offsets in its odd rows and zero offsets in its even
+rows.
 
 Arithmetic implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +353,7 @@ keeps its content until the next difference-weighted luma block overwrites it.
 A core reset clears it to zero with a normal mask type. The store serves
 chroma blocks of up to 32 x 32, the chroma of a 64 x 64 luma block. A chroma
 difference-weighted block 64 wide or high has no luma block in this unit, and
-its weights are not defined.
+its descriptor is bad (Block descriptor).
 
 Inter-intra
 ~~~~~~~~~~~
@@ -357,15 +381,159 @@ With wedge inter-intra, the weights are the wedge weights above.
 Latency and throughput
 ----------------------
 
-The unit never stalls. A column is sampled at a rising edge ``E`` of
-``clk_core``. Each output column (interior and not padding) is driven on
-``out_data`` from edge ``E + 30``, so the receiver samples it at ``E + 31``,
-whatever the block's mode, size or gaps. We call this a column latency of 31
-cycles, counted from the cycle in which the column is on the input ports to
-the cycle in which it is on ``out_data``. The subblock
-latency, from the cycle in which a subblock's last column is on the ports to
-the cycle in which its first output column is on ``out_data``, is 24 cycles in
-every mode. The requirement is 27 at most.
+The unit never stalls. We build it with ``LANES`` = 4, so each lane takes two
+rows of a column and a column takes two cycles. Both lane counts were
+synthesized with the same script and settings (run records, Lane count
+synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Area (um2)
+   * - 4
+     - 48,260
+     - 13,374
+     - 8,539
+   * - 8
+     - 63,150
+     - 15,628
+     - 10,615.5
+
+The estimate is about 50,000 cells, and 4 lanes is nearer to it, so 4 is the
+built value. ``LANES`` = 8 stays a legal value of the RTL. It is the faster
+speed grade and is not laid out. Its short bench run (``make bench8``) stays
+outside the sign-off's bench, so its figures do not count against the block's
+goals.
+
+A column is sampled at a rising edge ``E`` of ``clk_core``. Each output column
+(interior and not padding) is driven on ``out_data`` from edge ``E + 39``, so
+the receiver samples it at ``E + 40``, whatever the block's mode, size or gaps.
+We call this a column latency of 40 cycles, counted from the cycle in which the
+column is on the input ports to the cycle in which it is on ``out_data``. The
+subblock latency, from the cycle in which a subblock's last column is on the
+ports to the cycle in which its first output column is on ``out_data``, is 26
+cycles in every mode. The requirement is 27 at most.
+
+Half-column sequencing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``k`` takes row ``2k`` in the first cycle of a column and row ``2k + 1``
+in the second. A lane's two rows are therefore adjacent on the west pins, in
+its band of the floorplan and in buffer macro ``k``. The order is not seen at
+the ports.
+
+- The port registers take the whole column in its cycle. The window of column
+  ``c`` is complete when column ``c + 1`` arrives two cycles later.
+- The gradient, product and column tree stages take the even rows of a column
+  in one cycle and its odd rows in the next. Each of the five column trees
+  has four inputs, one adder level fewer than with 8 lanes, so the subblock
+  accumulator adds their sums in the same cycle. It adds both halves of each
+  of the 8 columns.
+- The solver is the same as with 8 lanes (10 cycles). It gets a subblock
+  every 16 cycles.
+- The blend lanes take the even rows of an output column in one cycle and the
+  odd rows in the next. The output register drives the whole column once the
+  odd rows are done, so ``out_valid`` is high for one cycle per column.
+- The mask generator and the mask store work on the rows of the half-column in
+  the lanes' order. A difference-weighted chroma entry averages rows ``2k``
+  and ``2k + 1`` of two luma columns, so its store write is formed once the
+  odd rows of the second column are weighted.
+
+Two cycles are added ahead of the solver. One comes from the window, because
+column ``c + 1`` arrives two cycles after ``c``. The other comes from the odd
+rows, which trail the even rows by a cycle through the gradient, product and
+tree stages. The shared stage of the trees and the accumulator takes one cycle
+back, so the solver starts one cycle later than with 8 lanes. The odd rows also
+take one more cycle in the blend lanes, which gives the budget below for a
+subblock's last column.
+
+.. list-table:: Stage budget (``LANES`` = 4)
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - port register, column ``c + 1`` into the window
+     - 3
+   * - gradients of the odd rows, reduction to 8 bits
+     - 2 + 1
+   * - products and squares
+     - 2
+   * - column tree and subblock accumulator, in one stage
+     - 1
+   * - solver
+     - 10
+   * - offset broadcast registers
+     - 1
+   * - refinement, weights, rounding of the odd rows, output register
+     - 5 + 1
+   * - total for a subblock's last column
+     - 26
+
+The limit is 27 cycles, and the design keeps one cycle of it. A subblock's
+first column is on the ports 14 cycles before its last, so every column leaves
+26 + 14 = 40 cycles after it was on the ports.
+
+Throughput
+~~~~~~~~~~
+
+A 64 x 64 block is 8 strips of 66 columns, two cycles each, so 1,056 cycles.
+With 64 x 64 luma blocks and 32 x 32 chroma blocks, every block compound, a
+pipe needs 778 M cycles per second for 8K at 60 frames per second, within the
+1,125 M available. This holds for blocks of 16 x 16 and larger. Small blocks
+carry two border columns per strip, and 4-wide chroma blocks are padded to 8
+interior columns. A frame made only of 8 x 8 blocks therefore needs 1.87 G
+cycles per second (622 M for luma and 1,244 M for chroma). Frames of 16 x 8
+blocks need 1.18 G, and frames of 8 x 16 or 8 x 32 blocks 1.24 G. These are
+above what a pipe has, and the integration notes list them per block shape.
+
+Lanes and speed grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``LANES`` = 8 each lane takes one row per cycle, a column takes one cycle,
+and the half-column stages above take the whole column at once. The figures
+that differ are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``LANES`` = 4 (built)
+     - ``LANES`` = 8 (faster grade)
+   * - cycles between the columns of a strip
+     - 2
+     - 1
+   * - subblock latency
+     - 26
+     - 24
+   * - column latency
+     - 40
+     - 31
+   * - offsets taken if the subblock's last column is at most this many
+       cycles later
+     - 14 for the even rows, 15 for the odd rows
+     - 7
+   * - right neighbour, when not the column itself
+     - the next accepted column two cycles later, or for the odd rows also
+       three cycles later
+     - the next accepted column one cycle later
+   * - cycles between subblocks at the solver
+     - 16
+     - 8
+   * - cycles per 64 x 64 block
+     - 1,056
+     - 528
+   * - frame rate at 8K for 778 M cycles per second
+     - 60
+     - 120
+   * - early column rule (STATUS bit 5)
+     - yes
+     - no
+
+The faster grade keeps the budget below, with 3 of the 27 cycles left for
+placement.
 
 .. list-table:: Stage budget (``LANES`` = 8)
    :header-rows: 1
@@ -389,31 +557,32 @@ every mode. The requirement is 27 at most.
    * - total for a subblock's last column
      - 24
 
-A 64 x 64 block is 8 strips of 66 columns, 528 cycles. The decoder's pipe needs
-778 M cycles per second for 8K at 120 frames per second with every block a
-64 x 64 compound block and 32 x 32 chroma, within the 1,125 M available. This
-holds for blocks of 16 x 16 and larger. Small blocks carry two border columns
-per strip, so a frame made only of 8 x 8 blocks needs about 1.37 G cycles per
-second, and 1.9 G once the 4-wide chroma blocks are padded to 8. Frames of
-16 x 8 or 8 x 16 blocks need 1.18 G and 1.24 G.
-
-``LANES`` sets the number of rows processed per cycle. The unit is built with
-``LANES`` = 8, one column per cycle. With 4 lanes a column would take two
-cycles, rows 0 to 3 then rows 4 to 7. Rows 4 to 7 then trail by a cycle through
-the trees, and the output column needs both halves, which adds three cycles.
-The subblock latency would be 27 with nothing kept for placement, and a 64 x 64
-block would take 1,056 cycles, so the throughput goal would have to be
-rewritten. We kept 8 lanes after the first synthesis, for the reasons given
-in the run records.
-
 Delay buffer
 ~~~~~~~~~~~~
 
 Each column waits in a 64 x 256-bit buffer until its subblock's offsets are
-ready. The buffer is a fixed delay in cycles: its write and read addresses both
-advance in every cycle, and each entry carries its valid bit, so a gap never
-moves the latency. The read address trails the write address by a fixed count,
-so a read never meets a write on one address. Each row uses 32 bits:
+ready. The buffer is four 64 x 64 macros, and macro ``k`` holds rows ``2k`` and
+``2k + 1``, the two rows of lane ``k``. A column is written once, as one
+256-bit word, when the sums and differences of its odd rows are formed. It is
+read once, and the blend lanes take its even rows and then its odd rows.
+
+The buffer is a fixed delay in cycles. Its write and read addresses both
+advance in every cycle, gaps and the idle cycle of each column included, and
+each entry carries its valid bit, so a gap never moves the latency. By the
+budget above, the reduced odd rows of a column are ready 6 cycles after the
+column was on the ports, and the column's write data is formed from them and
+the held even rows in that cycle. A subblock's first column must be read 34
+cycles after it was on the ports, in the cycle in which its subblock's offsets
+reach the broadcast registers, and every column is read at that same delay. A
+column is therefore on the read outputs 28 cycles after the cycle in which it
+was on the write inputs. The macro's read takes one cycle, so the read address
+trails the write address by 27, and a read never meets a write on one address.
+So 28 of the 64 entries lie between the two addresses, and in a steady strip
+every other one holds a column, 14 columns in all. The faster grade writes a column in every cycle, 4 cycles after
+it was on the ports, and reads it 22 cycles later, with the read address 21
+behind the write address.
+
+Each row uses 32 bits:
 
 .. list-table::
    :header-rows: 1
@@ -498,16 +667,25 @@ every accepted column leaves at the fixed latency.
        block has ended
      - the column is dropped
    * - 2
-     - a gap inside a strip, counted once in its first cycle
+     - a gap inside a strip: no column two cycles after an accepted column of
+       an unfinished strip (one cycle in the faster grade), counted once in
+       that cycle however long the gap lasts
      - the strip goes on with the next accepted column, and the column before
-       the gap is its own right neighbour
+       the gap is its own right neighbour, except that its odd rows take the
+       next column when it came three cycles after it (Gradient stage)
    * - 3
      - ``pred_start`` before the open block's last column
      - the open block ends, its unfinished subblock leaves with zero offsets,
        and the new block starts with this column
    * - 4
-     - bad descriptor
+     - bad descriptor (Block descriptor)
      - the block is processed as an unrefined average block
+   * - 5
+     - early column: a column in the cycle right after an accepted column,
+       with 4 lanes only
+     - the column is rejected. It gives no output and no other error and
+       changes no block state, so its ``pred_start`` starts no block and is
+       not counted. The cycle after it is judged as usual.
 
 Clocks, clock gating and scan
 -----------------------------
@@ -528,26 +706,33 @@ run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 Floorplan
 ---------
 
-The die is a 1.3:1 rectangle, wider than tall, sized for 54% utilization of
-the netlist with its flops at scan size and the four macros. The outline was
-fixed at RTL freeze from the frozen netlist, whose area counted so is
-11,764 um2. At 54% the core needs 21,785 um2. With 1.3:1 and rows of 0.270 um
-that is 480 rows (129.600 um) by 3,132 sites of 0.054 um (169.128 um), and a
-margin of 1.08 um gives a die of 171.288 x 131.760 um. The starting
-utilization is 53.7%. Data flows from west to east, and the lanes are horizontal
-bands with row 0 at the north.
+The die is a 1.3:1 rectangle, wider than tall, sized for 54% starting
+utilization of the netlist with its flops at scan size and the four macros. The
+outline is fixed at the RTL freeze of the 4-lane build. The netlist's area so
+counted, divided by 0.54, gives the core area. At 1.3:1 that area is cut into
+rows of 0.270 um and sites of 0.054 um, and a margin of 1.08 um on each side
+gives the die. The 8-lane netlist of the earlier layout (11,764 um2) gave 480
+rows by 3,132 sites and a die of 171.288 x 131.760 um. The 4-lane netlist
+synthesized to 8,539 um2 (Latency and throughput), and the outline is derived
+from the frozen 4-lane netlist in the RTL freeze record.
+
+Data flows from west to east. The four lanes are horizontal bands of two rows
+each, lane 0 (rows 0 and 1) at the north and lane 3 (rows 6 and 7) at the
+south.
 
 - The west third holds the port registers, the column window, the gradient
   stage and the product array. Prediction pins are ordered by row, with the
-  ``pred0`` and ``pred1`` samples of one row side by side, so each lane's band
-  gets its own rows.
+  ``pred0`` and ``pred1`` samples of one row side by side, so the two rows of
+  a lane enter next to each other in its own band.
 - The five column trees converge on the solver in the middle band, and the
   offsets fan out east from there through the per-lane broadcast registers.
-- The buffer macros stand in two back-to-back pairs, one on the north edge
-  (rows 0 to 3) and one on the south edge (rows 4 to 7), just east of the
-  center and flush with the core edge. A macro's pins all lie on one short
-  edge, so the west macro of a pair faces west (R0) and the east one faces east
-  (MY).
+- Buffer macro ``k`` holds the rows of lane ``k``. Macros 0 and 1 (rows 0 to
+  3) stand back to back on the north edge, and macros 2 and 3 (rows 4 to 7) on
+  the south edge, just east of the center and flush with the core edge. A
+  macro's pins all lie on one short edge, so the west macro of a pair faces
+  west (R0) and the east one faces east (MY). The write data of the east macro
+  and the read data of the west one cross the pair on M6, about 150 wires
+  against 437 tracks.
 - The mask store sits east of the center beside the blend lanes, and the mask
   generator, blend lanes and output registers fill the east third in the order
   of the output pins.
