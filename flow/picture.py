@@ -41,10 +41,28 @@ with open(instances) as file:
                 top.shapes(layer).insert(box)
                 break
 
+# LEGEND
+# One swatch and label per unit, right of the die, in die units so that it scales with the picture.
+die_box = top.bbox()
+legend = layout.layer(101, 0)
+step = die_box.height() / (len(GROUPS) + 2)
+swatch = step * 0.6
+left = die_box.right + step
+for index, ((label, _, _), layer) in enumerate(zip(GROUPS, layers)):
+    y = die_box.top - (index + 1) * step
+    top.shapes(layer).insert(db.Box(left, int(y - swatch), int(left + swatch), int(y)))
+    text = db.Text(label, db.Trans(db.Vector(int(left + 1.5 * swatch), int(y - swatch))))
+    text.size = int(swatch)
+    text.font = 0
+    top.shapes(legend).insert(text)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#ffffff")
+view.set_config("apply-text-trans", "true")
+view.set_config("text-font", "0")
 view.show_layout(layout, False)
 view.max_hier()
 properties = lay.LayerPropertiesNode()
@@ -61,5 +79,11 @@ for (label, _, color), layer in zip(GROUPS, layers):
     properties.dither_pattern = 0
     properties.name = label
     view.insert_layer(view.end_layers(), properties)
-view.zoom_fit()
-view.save_image(out, 640, 500)
+properties = lay.LayerPropertiesNode()
+properties.source = "101/0@1"
+properties.frame_color = 0xffffff
+properties.fill_color = 0xffffff
+view.insert_layer(view.end_layers(), properties)
+view.zoom_box(db.DBox(die_box.left * layout.dbu, die_box.bottom * layout.dbu,
+                      (left + 12 * step) * layout.dbu, die_box.top * layout.dbu).enlarged(2.0, 2.0))
+view.save_image(out, 1000, 500)
