@@ -12,16 +12,19 @@ read_def $def_file
 set block [ord::get_db_block]
 set limit 24
 
-# Eight lanes, each with its own valid, tag, x and y offsets (1 + 5 + 6 + 6 bits). Every register that copies a
-# block mode or the column position for a lane or a group of loads has "copies" in its name. The sources are the
-# shared registers that load the copies: the solver's offsets and the last shared stage of each mode field.
+# Four lanes, each with its own valid, tag, x and y offsets (1 + 5 + 6 + 6 bits). Every register that copies a
+# block mode, the column position or the odd-row select for a lane or a group of loads has "copies" in its name.
+# The sources are the shared registers that load the copies: the solver's offsets, the last shared stage of each
+# mode field, and the strobes that the odd-row selects follow.
 set groups {
-    offset {{offset_broadcast.offset_*} 144}
-    copies {{*copies*} 1148}
+    offset {{offset_broadcast.offset_*} 72}
+    copies {{*copies*} 926}
     source {{solver.ox* solver.oy* blend_line.stages?1?.data* rows_line.stages?5?.data*
-             mode_front_line.stages?0?.data?3[5-7]?* control_front_line.stages?3?.data?3?*
+             mode_front_line.stages?2?.data?3[5-8]?* control_front_line.stages?2?.data?0?*
+             control_front_line.stages?3?.data?3?* front.refined_chain?1?.copies*
+             control_back_line.stages?25?.data?0?* mask_generator.valid_s25*
              mask_generator.*_s24* mask_generator.wedge_s25* mask_generator.difference_s25*
-             mask_generator.mask_type_s25* mask_generator.mask_type_s27*} 75}
+             mask_generator.mask_type_s25* mask_generator.mask_type_s27*} 83}
 }
 
 # Loads of a net: every input pin and output port behind it, counted through buffers and inverters, so that
