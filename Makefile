@@ -106,11 +106,11 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # make test is the project's test command: the model's unit tests, the bench vectors against their generator, the
-# bench, coverage and mutants by the sign-off command, the flow through global placement with its checks, the
-# early sign-off of the placed design and equivalence of the placed netlist with the RTL.
-.PHONY: test model-test cases-check function
+# bench, coverage and mutants by the sign-off command, the 8-lane bench run, the flow through global placement with
+# its checks, the early sign-off of the placed design and equivalence of the placed netlist with the RTL.
+.PHONY: test model-test cases-check function bench8
 test:
-	tests/run_checks.sh model-test cases-check +function place check early equiv project-checks
+	tests/run_checks.sh model-test cases-check +function +bench8 place check early equiv project-checks
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -121,6 +121,21 @@ cases-check:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
+
+# The 8-lane build, the faster speed grade, stays buildable through a short bench run of its own. It runs outside
+# the sign-off's bench, so its figures feed no goal. The bench must not override the block's parameters, because
+# netlists have none, so a configuration sets the lane count of the bench and of the block under it.
+BENCH8 := $(BUILD)/bench8
+BENCH8_FILES = $(BENCH8)/lanes8.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+bench8:
+	@mkdir -p $(BENCH8)
+	@printf '%s\n' 'config cpb_tb_lanes8;' '  design cpb_tb;' '  instance cpb_tb use #(.LANES(8));' \
+	    '  instance cpb_tb.dut use #(.LANES(8));' 'endconfig' > $(BENCH8)/lanes8.sv
+	@$(call BENCH_RUN,tb/cpb_tb.f,$(BENCH8_FILES),cpb_tb_lanes8,+test=lanes8) > $(BENCH8)/lanes8.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|BENCH) ' $(BENCH8)/lanes8.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(BENCH8)/lanes8.log; then \
+	    echo "8-lane bench run failed, see $(BENCH8)/lanes8.log"; tail -n 12 $(BENCH8)/lanes8.log; exit 1; \
+	fi
 
 # PROJECT CHECKS
 # Checks that the sign-off command does not make, run after it. Each prints one line and keeps its output in

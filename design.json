@@ -27,6 +27,7 @@
     "rtl/cpb_registers.v",
     "rtl/cpb_reset_sync.v",
     "rtl/cpb_rounding_shifter.v",
+    "rtl/cpb_row_select.v",
     "rtl/cpb_solver.v",
     "rtl/cpb_split_multiplier.v",
     "rtl/cpb_split_squarer.v",
@@ -89,6 +90,7 @@
       "rtl/cpb_registers.v",
       "rtl/cpb_reset_sync.v",
       "rtl/cpb_rounding_shifter.v",
+      "rtl/cpb_row_select.v",
       "rtl/cpb_solver.v",
       "rtl/cpb_split_multiplier.v",
       "rtl/cpb_split_squarer.v",
@@ -110,11 +112,11 @@
       "+test=compound_modes",
       "+test=masks_chroma",
       "+test=interintra",
-      "+test=gaps",
+      "+test=gaps,parity",
       "+test=small_chroma",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=errors",
+      "+test=errors,early_column",
       "+test=configuration",
       "+test=overshoot"
     ]

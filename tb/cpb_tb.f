@@ -24,6 +24,7 @@ rtl/cpb_register_port.v
 rtl/cpb_registers.v
 rtl/cpb_reset_sync.v
 rtl/cpb_rounding_shifter.v
+rtl/cpb_row_select.v
 rtl/cpb_solver.v
 rtl/cpb_split_multiplier.v
 rtl/cpb_split_squarer.v

@@ -7,6 +7,7 @@ module x_check_tb;
     localparam REG_HALF = 2.0;
     localparam ID_VALUE = 32'h43504201;
     localparam COLUMNS = 10;
+    localparam SPACING = 2;                 // the 4-lane block takes a column every two cycles
     localparam OUTPUT_COLUMNS = 8;
     localparam OUTPUT_WAIT = 60;
     localparam ACK_WAIT = 40;
@@ -122,6 +123,10 @@ module x_check_tb;
                 pred1_data[16*row +: 16] <= sample(1, column, row);
             end
             @(posedge clk_core);
+            pred0_valid <= 1'b0;
+            pred1_valid <= 1'b0;
+            pred_start <= 1'b0;
+            repeat (SPACING - 1) @(posedge clk_core);
         end
         pred0_valid <= 1'b0;
         pred1_valid <= 1'b0;
