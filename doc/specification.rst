@@ -709,12 +709,34 @@ Floorplan
 The die is a 1.3:1 rectangle, wider than tall, sized for 54% starting
 utilization of the netlist with its flops at scan size and the four macros. The
 outline is fixed at the RTL freeze of the 4-lane build. The netlist's area so
-counted, divided by 0.54, gives the core area. At 1.3:1 that area is cut into
-rows of 0.270 um and sites of 0.054 um, and a margin of 1.08 um on each side
-gives the die. The 8-lane netlist of the earlier layout (11,764 um2) gave 480
-rows by 3,132 sites and a die of 171.288 x 131.760 um. The 4-lane netlist
-synthesized to 8,539 um2 (Latency and throughput), and the outline is derived
-from the frozen 4-lane netlist in the RTL freeze record.
+counted, divided by 0.54, gives the core area. The core is cut into rows of
+0.270 um and sites of 0.054 um inside a margin of 1.08 um on each side, with
+the die at 1.3:1.
+
+The frozen 4-lane netlist counts 9,572.7 um2 this way (47,986 cells after
+synthesis, 13,626 of them registers), so the core needs 17,727 um2. A core
+116.5 um high gives that area with the die at 1.3:1, which rounds to 432 rows.
+The die is then 118.800 um high and 154.440 um wide, and the core 2,820 sites
+wide.
+
+.. list-table:: Outline (``LANES`` = 4)
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - die
+     - 154.440 um
+     - 118.800 um
+     - 18,347 um2
+   * - core (1.08 um margin, 2,820 sites by 432 rows)
+     - 152.280 um
+     - 116.640 um
+     - 17,762 um2
+
+The starting utilization is 53.9%. The 8-lane netlist of the earlier layout
+(11,764 um2) gave 480 rows by 3,132 sites and a die of 171.288 x 131.760 um.
 
 Data flows from west to east. The four lanes are horizontal bands of two rows
 each, lane 0 (rows 0 and 1) at the north and lane 3 (rows 6 and 7) at the

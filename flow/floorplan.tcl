@@ -19,13 +19,14 @@ foreach inst [$block getInsts] {
     set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Until the RTL freeze the outline follows the netlist: 54% utilization on a 1.3:1 core inside a 1.08 um margin.
+# The outline was fixed at the 4-lane RTL freeze: the frozen netlist's 9,572.7 um2 at 54%, with the die at 1.3:1,
+# gives 432 rows and 2820 sites inside a 1.08 um margin, a die of 154.440 x 118.800 um. The specification derives
+# it.
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.08
-set core_area [expr {$netlist_area / 0.54}]
-set rows [expr {int(round(sqrt($core_area / 1.3) / $row_height))}]
-set sites [expr {int(round(1.3 * $rows * $row_height / $site_width))}]
+set rows 432
+set sites 2820
 
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
@@ -85,8 +86,8 @@ foreach name $macros {x_step y orientation} [list \
 }
 
 # PINS
-# Prediction samples go west in row order from the north, sample s of pred0 beside sample s of pred1, each
-# sample in its own band so that each lane's wires stay in its rows. Block controls take the band above them.
+# Prediction samples go west in row order from the north, bit b of pred0 beside bit b of pred1. Block controls
+# take the top of the west edge.
 set pin_pitch 0.192
 
 proc place_column {ports layer x y_top pitch} {

@@ -130,10 +130,10 @@ reason = "bits 47:25 of the block descriptor are reserved and ignored, as the sp
 # Fixed at RTL freeze, as the specification derives it.
 [[goal]]
 figure = "die_width_um"
-min = 171.28
-max = 171.30
+min = 154.43
+max = 154.45
 
 [[goal]]
 figure = "die_height_um"
-min = 131.75
-max = 131.77
+min = 118.79
+max = 118.81
