@@ -39,14 +39,15 @@ import sys
 
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r",\s*scan_out\);", ");", text, count=1)
-text, declarations = re.subn(r"^ output \[7:0\] scan_out;", " wire [7:0] scan_out;", text, count=1, flags=re.M)
+text, declarations = re.subn(r"^(\s*)output \[7:0\] scan_out;", r"\1wire [7:0] scan_out;", text, count=1, flags=re.M)
 if ports != 1 or declarations != 1:
-    sys.exit("equivalence: scan_out not found as a port of the netlist")
+    print("equivalence: scan_out not found as a port of the netlist", file=sys.stderr)
+    sys.exit(3)
 open(sys.argv[2], "w").write(text)
 SCRIPT
 if grep -q "output \[7:0\] scan_out;" "$out/in/netlist.v"; then
     echo "equivalence: scan_out is still a port of the netlist copy" >&2
-    exit 1
+    exit 3
 fi
 
 # JOB
@@ -70,6 +71,7 @@ hints: ['in/stages']
 report_json: report.json
 log_file: equivalence.log
 budget_wall_s: 600
+threads: ${NUM_THREADS:-8}
 JOB
 
 cd "$out"
