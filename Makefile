@@ -73,13 +73,45 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum | $(FLOW_DIR)/route.odb
 	$(ROUTER) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
 
 # HAND-OFF VIEWS
-finish: $(FLOW_DIR)/cpb.gds
-$(FLOW_DIR)/cpb.gds: $(STAMPS)/finish.sum | $(FLOW_DIR)/eco.odb
+# Every view comes from the ECO database, which the sign-off judges. Each mode's SDC and each corner's Liberty view
+# is written in a session of its own, so that nothing of another mode or corner leaks into it.
+VIEW_SDC := constraints/cpb_view.sdc
+HANDOFF := $(addprefix $(FLOW_DIR)/,cpb.gds cpb.lef cpb.v cpb_ss.spef cpb_ff.spef cpb_ss.lib cpb_ff.lib \
+    cpb_func.sdc cpb_shift.sdc)
+LAYOUT_VIEWS := $(addprefix $(FLOW_DIR)/,final.def cpb.v cpb.lef cpb_ss.spef cpb_ff.spef)
+
+INPUTS_liberty := $(STAMPS)/eco.sum flow/finish.tcl flow/setup.tcl $(VIEW_SDC)
+INPUTS_gds := $(STAMPS)/finish.sum flow/gds_merge.py
+$(STAMPS)/liberty.sum: $(STAMPS)/eco.sum
+$(STAMPS)/gds.sum: $(STAMPS)/finish.sum
+
+finish: $(HANDOFF)
+
+$(LAYOUT_VIEWS) &: $(STAMPS)/finish.sum | $(FLOW_DIR)/eco.odb
 	FINISH_STEP=views $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1
-	FINISH_STEP=timing VIEW_CORNER=ss $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/view_ss.log 2>&1
-	FINISH_STEP=timing VIEW_CORNER=ff $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/view_ff.log 2>&1
+
+$(FLOW_DIR)/cpb_%.sdc: $(STAMPS)/finish.sum | $(FLOW_DIR)/eco.odb
+	FINISH_STEP=sdc SDC_MODE=$* $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/sdc_$*.log 2>&1
+
+$(FLOW_DIR)/cpb_%.lib: $(STAMPS)/liberty.sum | $(FLOW_DIR)/eco.odb
+	FINISH_STEP=timing VIEW_CORNER=$* VIEW_SDC_FILE=$(abspath $(VIEW_SDC)) $(ROUTER) flow/finish.tcl \
+	    > $(FLOW_DIR)/view_$*.log 2>&1
+
+$(FLOW_DIR)/cpb.gds: $(STAMPS)/gds.sum | $(FLOW_DIR)/final.def
 	FINISH_STEP=picture $(PICTURE) flow/finish.tcl > $(FLOW_DIR)/picture.log 2>&1
 	$(GDS_MERGE) flow/gds_merge.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR)
+
+# Every port has its arcs in both Liberty views, and the check fails on a view with one arc taken out.
+.PHONY: check-views check-views-fault
+check-views: $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FLOW_DIR)/cpb_ff.lib
+	@$(call check_line,every port with its arcs in both Liberty views,$(CHECKS)/views.txt,python3 tests/check_views.py \
+	    $(SIGNOFF_CONFIG) $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FLOW_DIR)/cpb_ff.lib)
+
+check-views-fault: $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FLOW_DIR)/cpb_ff.lib
+	@mkdir -p $(FAULTS)
+	@python3 tests/faulty_view.py $(FLOW_DIR)/cpb_ff.lib $(FAULTS)/cpb_ff.lib rst_reg_n hold_rising
+	@$(call fault_line,hold arcs of rst_reg_n taken out of the FF view,$(FAULTS)/views.txt,rst_reg_n: input without, \
+	    python3 tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FAULTS)/cpb_ff.lib)
 
 # CHECKS
 check: $(FLOW_DIR)/place.odb
@@ -93,6 +125,7 @@ signoff: finish picture
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	CHECK_DEF=$(FLOW_DIR)/final.def $(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-fault || status=1; \
 	exit $$status
 
 # The placed netlist, scan stitched and repaired, against the RTL.

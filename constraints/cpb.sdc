@@ -47,9 +47,7 @@ if {$mode eq "shift"} {
 }
 
 # PORT ELECTRICAL
-if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

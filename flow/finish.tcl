@@ -1,5 +1,5 @@
-# FINISH_STEP picks views (DEF, netlist, SPEF, LEF), timing (the Liberty view of VIEW_CORNER, in a session of its
-# own) or picture (run in openroad, which draws).
+# FINISH_STEP picks views (DEF, netlist, SPEF, LEF), sdc (the constraints of SDC_MODE), timing (the Liberty view of
+# VIEW_CORNER) or picture (run in openroad, which draws). Each SDC and each Liberty view has a session of its own.
 
 source [file join [file dirname [info script]] setup.tcl]
 set finish_step $::env(FINISH_STEP)
@@ -22,10 +22,19 @@ if {$finish_step eq "picture"} {
 set ::clock_tree_built 1
 set rules $platform/rcx_patterns.rules
 
+if {$finish_step eq "sdc"} {
+    set ::sdc_mode $::env(SDC_MODE)
+    load_stage eco
+    set_propagated_clock [all_clocks]
+    write_sdc $out/cpb_$::sdc_mode.sdc
+    exit
+}
+
 if {$finish_step eq "timing"} {
-    # The view is written from constraints without the port drivers, which the instancing level adds itself.
-    set ::sdc_no_driver 1
-    set ::sdc_mode func
+    # The model writer keeps an exception that has only -from and drops one with -to or -through. From the sign-off
+    # constraints rst_reg_n lost its hold arcs that way, and scan_en all its arcs to case analysis, so the view has
+    # constraints of its own that time every port as a plain budget.
+    set sdc_file $::env(VIEW_SDC_FILE)
     load_stage eco
     set_propagated_clock [all_clocks]
     extract_parasitics -for_timing -ext_model_file $rules
@@ -41,7 +50,6 @@ set_propagated_clock [all_clocks]
 
 write_def $out/final.def
 write_verilog $out/cpb.v
-write_sdc $out/cpb.sdc
 
 # The kit has one set of extraction rules, so both corners' SPEF come from one extraction.
 extract_parasitics -ext_model_file $rules
