@@ -1,6 +1,9 @@
 Runs
 ====
 
+Runs 1 to 10 built the 8-lane block, the faster grade, which is no longer laid out. Its last layout (run 10)
+signed off, and the rows stay as its history. Runs 11 on build the 4-lane block.
+
 Each row is one run of the layout flow from the placed database on. Netlist A was synthesized before the RTL
 timing fixes, B part way through them, C from the RTL with all of them, D after the read data register of the
 register port stopped sampling ``reg_write``, and E from the frozen RTL, with copies of every mode and position
@@ -124,6 +127,96 @@ the floorplan, with the outline fixed at RTL freeze and a clock buffer of its ow
      - 58.4%
      - `Sign-off`_
 
+
+Four lanes
+----------
+
+Each run here went from synthesis to the ECO with the outline following the netlist at 54% (die 154.2 x
+119.1 um), until the RTL freeze fixed it. Netlist F is the first 4-lane RTL, with a registered column tree stage.
+G merges the four-input trees into the accumulator's stage, which takes one cycle out of the latency. H gives
+the window's odd-row selects and the lookups' chroma selects more copies, so that each stays within 24 loads,
+and I does the same for the buffer's odd-row selects. I is the frozen RTL, and run 15 is its first run on the
+outline fixed from it. Setup and hold are the flow's own worst slack at the ECO, and the placement WNS is the
+slow-corner figure before the clock tree. The utilization of runs 11 and 13 was not noted before the next run
+overwrote their logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Cells after synthesis
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 11
+     - F
+     - 48,622
+     - ECO, then physical and timing sign-off checks
+     - +22.4
+     - +19.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - not noted
+     - `Four lanes`_
+   * - 12
+     - G
+     - 48,260
+     - hand-off views, physical and timing sign-off checks
+     - +21.1
+     - +17.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 58.5%
+     - `Four lanes`_
+   * - 13
+     - H
+     - 48,584
+     - ECO
+     - +19.8
+     - +19.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - not noted
+     - `Four lanes`_
+   * - 14
+     - I
+     - 47,986
+     - placement, stopped when the outline was fixed
+     - +23.9
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Four lanes`_
+   * - 15
+     - I
+     - 47,986
+     - ECO, frozen outline
+     - +10.3
+     - +13.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 59.5%
+     - `Four lanes`_
+
+.. _Four lanes: four_lanes.rst
 .. _Clock tree: cts_macro_clock.rst
 .. _Routing: route_macro_access.rst
 .. _Shift hold: shift_hold.rst

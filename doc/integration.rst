@@ -1,0 +1,527 @@
+Compound prediction blender integration notes
+=============================================
+
+The compound prediction blender (cpb) is one flat ASAP7 hard macro with four
+lanes, closed at 1.125 GHz, and the decoder top places it once in each of its
+two pipes. The two instances share no state. Each has its own streams, its own
+register port and its own resets, and a reset of one has no effect on the
+other. These notes give what the top needs to place, route, power, time, reset
+and test the macro. The behaviour at the pins is fixed in the interface
+description and the arithmetic in the specification.
+
+Every layout figure below comes from the 4-lane sign-off run (|run-signoff|)
+and its hand-off views. Such figures appear as named slots, and all of them
+are listed together at the end of these notes. Rules and budgets hold whatever
+the run gives.
+
+Placement
+---------
+
+Outline and orientation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle of |fig-die-width| x |fig-die-height|, wider than
+tall, with the origin at its south-west corner. The rows and cells lie in a
+core 1.08 um inside the outline on every side.
+
+Both instances are placed in R0, the orientation of the LEF, with the
+predictions west, intra north, output east and the register port, scan,
+clocks and resets south. A mirrored or rotated instance would swap pin edges
+and move the free M7 tracks and the supply pins off the top's grids. The block's
+tracks follow the kit's grid from its own origin, so each instance's origin
+must lie on a multiple of 0.192 um in x and 0.048 um in y. Its M4 and M5 pins
+and its free M7 tracks then lie on the top's tracks.
+
+Halo and keep-outs
+~~~~~~~~~~~~~~~~~~
+
+The top keeps a placement halo of 2 um around each instance, so that its wires
+reach the edge pins on M4 and M5 without detours and its own cells stay off
+the block's edge. Inside the outline the LEF obstructs M1, M2 and M8 over
+nearly the whole core, and M3 to M6 over the block's own wires. The gaps that
+it leaves on M3 to M6 are not free for the top, which puts a routing blockage
+on M1 to M6 and M8 over each instance.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top may cross the block on two layers:
+
+- M7, on the tracks that the block leaves free for the decoder top's
+  reference-fetch bus. One M7 track in three is free over the whole outline,
+  every third track of the kit's M7 grid, which gives |fig-m7-free-count|
+  vertical tracks at a pitch of |fig-m7-free-pitch| from |fig-m7-free-offset|
+  east of the origin. A wire there has M7's least width, since the opening in
+  the LEF is one track with its spacing on each side. The block's own M7
+  wires and its supply via landings keep off these tracks.
+- M9, between the supply pairs described under Power. The LEF obstructs M9 over
+  each VSS and VDD pair and leaves the space between pairs open.
+
+The top uses no other layer over the block.
+
+Pins
+----
+
+Every pin is on the outline. West and east pins are on M4, north and south
+pins on M5, at a pitch of 0.192 um unless the table says otherwise. The LEF
+gives each pin's exact place.
+
+.. list-table:: Pins by interface
+   :header-rows: 1
+   :widths: 14 22 7 6 35 16
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Order
+     - Budget
+   * - predictions, controls
+     - ``pred_start``, ``pred0_valid``, ``pred1_valid``, ``pred_desc[47:0]``
+     - west
+     - M4
+     - from the north end of the core, in this order, at 0.096 um
+     - 360 ps in, ``clk_core``
+   * - predictions, samples
+     - ``pred0_data[159:0]``, ``pred1_data[159:0]``
+     - west
+     - M4
+     - four lane bands from north to south below the controls. Band ``k``
+       holds rows ``2k`` and ``2k + 1``, the first band also the border row
+       above and the last also the border row below, in row order. Sample
+       ``s`` of the column (0 for the border row above, 1 to 8 for rows 0 to
+       7, 9 for the border row below) is bit ``b`` of ``pred0_data`` and then
+       of ``pred1_data`` for ``b = 16s`` to ``16s + 15``, so the two
+       predictions of a row sit side by side.
+     - 360 ps in, ``clk_core``
+   * - intra
+     - ``intra_valid``, ``intra_data[79:0]``
+     - north
+     - M5
+     - west half, from 4 um east of the core edge, ``intra_valid`` first,
+       then bit 0 to bit 79 (row 0 first)
+     - 445 ps in, ``clk_core``
+   * - output
+     - ``out_valid``, ``out_start``, ``out_data[79:0]``
+     - east
+     - M4
+     - ``out_valid`` and ``out_start`` at the north end, then four lane
+       bands from north to south, band ``k`` holding rows ``2k`` and
+       ``2k + 1``, bits ``20k`` to ``20k + 19``
+     - 360 ps out, ``clk_core``
+   * - register port
+     - ``rst_reg_n``, ``clk_reg``, ``reg_req``, ``reg_write``,
+       ``reg_addr[5:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - south
+     - M5
+     - from 4 um east of the core edge, in this order, buses from bit 0
+     - 2.0 ns in and out, ``clk_reg`` (see Register port and resets)
+   * - scan
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - 2 um east of the register port, in this order, buses from bit 0
+     - a fifth of the period of the mode (177.8 ps functional, 2.0 ns in
+       shift)
+   * - core clock and reset
+     - ``clk_core``, ``rst_core_n``
+     - south
+     - M5
+     - ``clk_core`` at the middle of the core, ``rst_core_n`` 2 um west of it
+     - ``rst_core_n`` 360 ps in, ``clk_core``
+
+That makes 371 pins on the west edge, 81 on the north, 82 on the east and 95 on
+the south, with the supply pins apart.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the delay outside the block, counted from the mean arrival of the
+block's own clock at its port registers. An input must be at its pin no later
+than the budget after the clock edge reaches the port registers. An output
+leaves the block in time for a path of the budget's length outside it, setup
+of the capturing register included, when that register is clocked at the same
+moment as the block's port registers. The minimum of every budget is 0, so the
+top may change an input right at the edge. The port registers lie within
+|fig-port-skew| of the mean arrival at SS. The budgets assume a
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load at each pin.
+
+The top therefore times its interface registers against the clock at the
+block's port registers. That clock arrives one insertion delay after the edge
+at the block's clock pin.
+
+.. list-table:: Clock insertion delay, from the pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS, latest and earliest
+     - FF, latest and earliest
+   * - ``clk_core``
+     - |fig-ss-insertion-core|
+     - |fig-ff-insertion-core|
+   * - ``clk_reg``
+     - |fig-ss-insertion-reg|
+     - |fig-ff-insertion-reg|
+
+The figures are the views' ``max_clock_tree_path`` and ``min_clock_tree_path``
+arcs, read at a 40 ps slew at the clock pin. The views give them for every
+slew.
+
+Arcs in the views
+~~~~~~~~~~~~~~~~~
+
+Each Liberty view models the functional mode at its corner. The arcs already
+carry the block's 5% on-chip variation (10% on the buffer macros), so a derate
+that the top puts on the two instances counts it twice. The ``minimum_period``
+of ``clk_core`` includes the block's 27 ps setup uncertainty. The top times
+every port as the table says.
+
+.. list-table:: Arcs by port
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Ports
+     - Arcs in the SS and FF views
+     - Timed by the top as
+   * - ``pred*`` but ``pred_desc[47:25]``, ``intra*``, ``rst_core_n``,
+       ``scan_in[7:0]``
+     - setup and hold against ``clk_core``
+     - synchronous inputs on ``clk_core``, with the budgets above
+   * - ``out*``, ``scan_out[7:1]``
+     - clock to output from ``clk_core``
+     - synchronous outputs on ``clk_core``
+   * - ``scan_en``
+     - setup and hold against ``clk_core`` and ``clk_reg``
+     - a synchronous input, held low by case analysis in the functional mode
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - setup and hold against ``clk_core``, where the core side takes them
+     - a crossing from the requester's ``clk_reg`` registers: at most
+       2.889 ns (the 2.0 ns budget and one core period) with clock latency
+       ignored, and no hold check
+   * - ``reg_ack``, ``reg_rdata``, ``scan_out[0]``
+     - clock to output from ``clk_reg``
+     - synchronous outputs on ``clk_reg``, with the 2.0 ns budget
+   * - ``rst_reg_n``
+     - setup and hold against ``clk_reg`` and ``clk_core``, the recovery and
+       removal of its synchronizers
+     - asynchronous, at most 889 ps with clock latency ignored, and no hold
+       check
+   * - ``scan_mode``
+     - none
+     - a constant in each mode, set by case analysis
+   * - ``pred_desc[47:25]``
+     - none
+     - nothing, since the block never reads these reserved bits
+
+Register port and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``clk_reg``, which is
+asynchronous to ``clk_core``. The requester launches ``reg_req``,
+``reg_write``, ``reg_addr`` and ``reg_wdata`` from ``clk_reg`` registers and
+must have them at the pins within 2.0 ns of its edge. ``reg_req`` crosses
+through a two-stage synchronizer, and the other three are taken by core
+registers once the synchronized request has risen, which is why their arcs
+are against ``clk_core``. They must stay stable from the rise of ``reg_req``
+to its fall. ``reg_ack`` and ``reg_rdata`` come from ``clk_reg`` registers and
+are ordinary outputs on that clock.
+
+``rst_core_n`` is asserted asynchronously and released from a ``clk_core``
+register of the top, so its release is timed like a prediction input and its
+arcs are the recovery and removal checks of the core reset synchronizer.
+``rst_reg_n`` is asynchronous to both clocks and reaches only reset
+synchronizers, one in each clock. Its assertion is never timed.
+
+Power
+-----
+
+The supply pins are VDD and VSS on M8 and M9. The M9 pins are vertical straps
+|fig-m9-width| wide over the core's height, in VSS and VDD pairs at a pitch of
+|fig-m9-pitch|, with the first VSS strap centred |fig-m9-vss-x| and the first
+VDD strap |fig-m9-vdd-x| east of the origin. The M8 pins are horizontal
+straps at a pitch of |fig-m8-pitch| under them.
+
+The top feeds the block through its M9 pins. Its own M9 VDD and VSS straps run
+over each instance exactly on the block's M9 pins, with their x and width, and
+join the top's grid beyond the north and south edges. Every M9 pin strap must
+be fed. The LEF obstructs M8 over the core, so the top's M8 straps end at the
+halo.
+
+The static IR-drop limit is 3% per rail, and drops add through the hierarchy.
+The block's own drop is measured from its M9 pins at the typical corner, with
+the workload run's power and 2 mW for each buffer macro.
+
+.. list-table:: Static IR drop, 3% per rail
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block, from its M9 pins
+     - Left for the top's grid, to those pins
+   * - VDD
+     - |fig-ir-vdd|
+     - |fig-ir-top-vdd|
+   * - VSS
+     - |fig-ir-vss|
+     - |fig-ir-top-vss|
+
+The top's grid must keep its own drop to the M9 pins of each instance within
+what the block leaves. Each instance draws |fig-power| on the workload run at
+the typical corner, |fig-power-macros| of it in the four buffer macros. Both
+figures and the drop rest on the buffer macro's typical-only model, so they
+are estimates.
+
+Resets and start-up
+-------------------
+
+At power-up the top holds ``rst_core_n`` and ``rst_reg_n`` low and
+``scan_mode`` and ``scan_en`` low, and starts both clocks. The two resets may
+be released in either order.
+
+- ``rst_core_n`` is released synchronously to ``clk_core``. If the block first
+  samples it high at edge ``E1``, the first column that can be taken is the
+  one on the ports at edge ``E3``, and columns before ``E3`` are ignored
+  without an error. From ``E3`` on, columns before the first ``pred_start``
+  are dropped without an error. A block may start with the column at ``E3``.
+  Its first column is a border column and its first interior column comes two
+  cycles later, so the receiver samples the first output column after a core
+  reset at edge ``E3 + 42`` at the earliest.
+- ``out_valid`` and ``out_start`` are low from the first ``clk_core`` edge
+  after ``rst_core_n`` falls, and columns in flight are lost.
+- A register access pending during a core reset waits, and it is performed no
+  earlier than ``E3``.
+- ``rst_reg_n`` is asserted and released asynchronously. The requester holds
+  ``reg_req`` low while it is low, and may raise it at any ``clk_reg`` edge
+  after the release. ``reg_ack`` is low during and after the reset until the
+  next access is acknowledged.
+
+In the functional mode each synchronizer clears as soon as its reset falls and
+holds its logic in reset until its second clock edge after the release, so a
+reset of one period of each clock that it resets is enough. With
+``scan_mode`` high the synchronizers are bypassed and the registers take the
+reset at their clock edges, so a reset must then span a rising edge of each
+clock that it resets.
+
+.. list-table:: Reset width with ``scan_mode`` high
+   :header-rows: 1
+
+   * - Reset
+     - Clocks that it resets
+     - Low across at least
+   * - ``rst_core_n``
+     - ``clk_core``
+     - one rising edge of ``clk_core``
+   * - ``rst_reg_n``
+     - ``clk_reg`` and ``clk_core``, one synchronizer in each
+     - one rising edge of ``clk_reg`` and one of ``clk_core``
+
+Both clocks run at 10 ns in test, so a test reset of 10 ns or more that starts
+before a rising edge of each clock meets both rules.
+
+Streams at four lanes
+---------------------
+
+The block processes a column in two cycles, the even rows of the strip in the
+first and the odd rows in the second. The rows' order inside the block does
+not show at the pins. The streams follow these rules:
+
+- The columns of a strip come exactly two cycles apart, on the same ports, one
+  cycle with ``pred0_valid`` high and one without. The intra column comes in
+  the cycle of its prediction column.
+- Gaps of any length may fall between strips and between blocks. A strip or a
+  block may start on either cycle parity.
+- A column in the cycle right after an accepted column is an early column. It
+  is not accepted, changes no block state (a ``pred_start`` with it starts
+  nothing and is not counted), gives no output, sets STATUS bit 5
+  (EARLY_COLUMN) and adds one to ERROR_COUNT. The cycle after a rejected
+  column is judged normally.
+- With a block open and a strip under way, a cycle without a column exactly
+  two cycles after the last accepted column is a gap inside the strip (STATUS
+  bit 2, found once). The idle cycle right after an accepted column is no
+  error.
+- ``out_valid`` is high for one cycle for each output column, so in a steady
+  strip output columns leave two cycles apart. The receiver takes
+  ``out_data`` in every cycle in which ``out_valid`` is high, since the output
+  has no backpressure.
+- The column latency is 40 cycles. A column sampled at edge ``E`` is on
+  ``out_data`` from edge ``E + 39``, for the receiver to sample at edge
+  ``E + 40``, in every mode, block size and gap pattern. Output columns leave
+  in the order of their input columns. The subblock latency is 26 cycles.
+- Two kinds of descriptor are bad descriptors: a chroma
+  difference-weighted block 64 wide or high, and an inter-intra block whose
+  width is four times its height or the reverse (luma 8x32 and 32x8, chroma
+  4x16 and 16x4). Such a block is processed as an unrefined average block of
+  the clamped size.
+
+STATUS uses bits 5 to 0, and bits 31 to 6 read as zero.
+
+Throughput
+~~~~~~~~~~
+
+A 64x64 block takes 8 x 66 x 2 = 1,056 cycles, and the workload run measured
+|fig-block-cycles| cycles per 64x64 block over back-to-back refined blocks.
+For 8K at 60 frames per second with every block compound and 4:2:0 chroma, a
+pipe needs the cycles below against the 1,125 M that ``clk_core`` gives. Small
+blocks cost more per sample, because every strip has two border columns and
+chroma blocks 4 wide are padded to 8 interior columns.
+
+.. list-table:: Cycles for 8K60, every block compound, 4:2:0
+   :header-rows: 1
+
+   * - Luma block
+     - Cycles, luma and both chroma blocks
+     - Cycles per second
+   * - 64x64
+     - 1,056 + 2 x 272 = 1,600
+     - 778 M
+   * - 32x32
+     - 272 + 2 x 72 = 416
+     - 809 M
+   * - 16x16
+     - 72 + 2 x 20 = 112
+     - 871 M
+   * - 16x8
+     - 36 + 2 x 20 = 76
+     - 1.18 G
+   * - 8x16
+     - 40 + 2 x 20 = 80
+     - 1.24 G
+   * - 8x32
+     - 80 + 2 x 40 = 160
+     - 1.24 G
+   * - 8x8
+     - 20 + 2 x 20 = 60
+     - 1.87 G (622 M luma, 1,244 M chroma)
+
+8K60 therefore holds in one pipe for frames of blocks of 16x16 and larger. A
+frame made only of 16x8, 8x16, 8x32 or 8x8 blocks needs more cycles than one
+pipe has, and the decoder top must plan for such frames. The two pipes
+together give 2.25 G.
+
+Test
+----
+
+The block has full scan in eight chains, from ``scan_in[k]`` to
+``scan_out[k]``, stitched in placement order. Their lengths are
+|fig-chain-lengths| flops, from chain 0 to chain 7. Chain 0 ends with the
+``clk_reg`` flops of the register port behind one lockup latch, so
+``scan_out[0]`` comes from a ``clk_reg`` flop. The hand-off netlist holds the
+order of every chain. Each flop's QN drives the next scan input, so a pattern
+is inverted once for every flop that it passes. The lockup latch is open while
+``clk_core`` is low.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk_core`` 889 ps, ``clk_reg`` 4 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns (100 MHz) from the tester
+   * - capture
+     - 1
+     - 0
+     - both from the tester
+
+In shift the scan ports have a fifth of the 10 ns period as their budget, and
+the functional ports keep theirs. The clock gates take ``scan_en`` as their
+test enable and are open during shift. ``scan_mode`` bypasses the reset
+synchronizers, so the tester drives the reset of every register directly and
+each reset must meet the widths above.
+
+Hand-off views
+--------------
+
+``make`` writes every view from the ECO database that the sign-off judges,
+into ``build/flow``. Each Liberty view and each mode's SDC comes from a
+session of its own, so that nothing of another corner or mode leaks into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 30
+
+   * - View
+     - File
+     - Holds
+     - Leaves out
+   * - GDS
+     - ``cpb.gds``
+     - the whole layout with the kit's cell layouts
+     - the buffer macros' layout, which the kit lacks. The four
+       ``fakeregfile_64x64`` cells are empty.
+   * - LEF
+     - ``cpb.lef``
+     - outline, pins, VDD and VSS on M8 and M9, obstructions on M1 to M6
+       over the block's wires and on M8 over the core, M7 open on the free
+       tracks only, M9 open between the supply pairs
+     - the block's wiring
+   * - Liberty
+     - ``cpb_ss.lib``, ``cpb_ff.lib``
+     - the functional mode at SS and at FF: every port's arcs as in the
+       table above, the clock insertion delays, minimum period and pulse
+       widths, pin capacitances. Each is written from constraints that time
+       every port as a plain budget, without the block's crossing exceptions.
+     - the shift mode, the crossing bounds (the top sets them), the port
+       drivers, and arcs for ``scan_mode`` and ``pred_desc[47:25]``
+   * - netlist
+     - ``cpb.v``
+     - the flat netlist with the stitched chains, the four buffer macros, and
+       the fill and tap cells as instances without connections
+     - supply connections
+   * - SPEF
+     - ``cpb_ss.spef``, ``cpb_ff.spef``
+     - the parasitics of every net
+     - nothing of the corner, since the kit has one set of extraction rules
+       and both files come from one extraction
+   * - SDC
+     - ``cpb_func.sdc``, ``cpb_shift.sdc``
+     - clocks, uncertainty, case analysis, the port budgets referenced to the
+       port registers' clock pins, and the block's crossing exceptions, for
+       timing the block flat from its netlist and SPEF
+     - the derates (5%, and 10% on the buffer macros) and the port drivers,
+       which the top sets itself
+
+The buffer macro has a typical-only timing and power model. Every figure that
+rests on it is an estimate: the paths into and out of the macros and so the
+views' ``minimum_period``, the power and the IR drop.
+
+Figures of the 4-lane sign-off run
+----------------------------------
+
+These slots are filled from the reports and hand-off views of the 4-lane
+sign-off run.
+
+.. |run-signoff| replace:: **open: run and commit**
+.. |fig-die-width| replace:: **open: die width**
+.. |fig-die-height| replace:: **open: die height**
+.. |fig-m7-free-count| replace:: **open: free M7 tracks**
+.. |fig-m7-free-pitch| replace:: **open: free M7 track pitch**
+.. |fig-m7-free-offset| replace:: **open: first free M7 track**
+.. |fig-port-skew| replace:: **open: port register spread at SS**
+.. |fig-ss-insertion-core| replace:: **open: clk_core at SS**
+.. |fig-ff-insertion-core| replace:: **open: clk_core at FF**
+.. |fig-ss-insertion-reg| replace:: **open: clk_reg at SS**
+.. |fig-ff-insertion-reg| replace:: **open: clk_reg at FF**
+.. |fig-m9-width| replace:: **open: M9 pin width**
+.. |fig-m9-pitch| replace:: **open: M9 pair pitch**
+.. |fig-m9-vss-x| replace:: **open: first VSS strap**
+.. |fig-m9-vdd-x| replace:: **open: first VDD strap**
+.. |fig-m8-pitch| replace:: **open: M8 pitch**
+.. |fig-ir-vdd| replace:: **open: VDD drop**
+.. |fig-ir-vss| replace:: **open: VSS drop**
+.. |fig-ir-top-vdd| replace:: **open: VDD share of the top**
+.. |fig-ir-top-vss| replace:: **open: VSS share of the top**
+.. |fig-power| replace:: **open: workload power**
+.. |fig-power-macros| replace:: **open: buffer macro power**
+.. |fig-block-cycles| replace:: **open: workload block cycles**
+.. |fig-chain-lengths| replace:: **open: chain lengths**
