@@ -980,12 +980,14 @@ def run_overshoot():
     return stream
 
 
-def early_cycle(stream, pred_start=0):
+def early_cycle(stream, pred_start=0, descriptor=None):
     cycle = orphan_cycle(stream)
     cycle.pred1_valid = stream.rng.randint(0, 1)
     cycle.intra_valid = stream.rng.randint(0, 1)
     cycle.pred_start = pred_start
-    cycle.descriptor = encode_descriptor(width=8, height=8, refine=1) if pred_start else 0
+    if descriptor is None:
+        descriptor = encode_descriptor(width=8, height=8, refine=1)
+    cycle.descriptor = descriptor if pred_start else 0
     return cycle
 
 
@@ -994,9 +996,18 @@ def run_early_column():
     rng = stream.rng
     stream.early_lines = []
 
-    def early(line, pred_start=0):
-        stream.cycles[line + 1] = early_cycle(stream, pred_start)
+    def early(line, pred_start=0, descriptor=None):
+        stream.cycles[line + 1] = early_cycle(stream, pred_start, descriptor)
         stream.early_lines.append(line + 1)
+
+    # An early pred_start carries a descriptor unlike its block's in every mode field, and the block's later
+    # columns must still follow their own descriptor.
+    unlike_difference = encode_descriptor(width=32, height=32, compound=WEDGE, wedge_index=5, wedge_sign=0,
+                                          mask_type=0, interintra_mode=2, wedge_interintra=1, weight=3)
+    unlike_interintra = encode_descriptor(width=32, height=32, compound=DIFFERENCE, wedge_index=9, mask_type=1,
+                                          interintra_mode=0, wedge_interintra=1, weight=11)
+    unlike_wedge = encode_descriptor(plane=CB, width=16, height=16, compound=INTERINTRA, wedge_index=2,
+                                     wedge_sign=0, mask_type=1, interintra_mode=1, weight=7)
 
     stream.idle(2)
 
@@ -1012,13 +1023,16 @@ def run_early_column():
     # masks and inter-intra, the mask store read afterwards
     lines = stream.simple(LUMA, 16, 16, DIFFERENCE, mask_type=1)
     early(lines[0][3])
+    early(lines[0][6], pred_start=1, descriptor=unlike_difference)
     early(lines[1][10])
     lines = stream.simple(CB, 8, 8, DIFFERENCE, mask_type=1)
     early(lines[0][5])
     stream.simple(CR, 8, 8, DIFFERENCE, mask_type=1)
     lines = stream.simple(LUMA, 16, 8, INTERINTRA, interintra_mode=3)
     early(lines[0][2])
+    early(lines[0][5], pred_start=1, descriptor=unlike_interintra)
     lines = stream.simple(LUMA, 16, 16, WEDGE, wedge_index=11, wedge_sign=1)
+    early(lines[0][4], pred_start=1, descriptor=unlike_wedge)
     early(lines[1][16])
 
     # pred_start with no block open, then a block at once or idle cycles
