@@ -270,29 +270,35 @@ to W7.
        integrator who times the top with the SS and FF views has no arcs for
        the register port and the resets.
      - medium
-     - Every port gets its timing in both views, or a pending row and a figure
-       in the integration notes.
-     - hand-off views
+     - The Liberty views are written from their own constraints, which time
+       every port as a plain budget without the crossing exceptions, so every
+       input has setup and hold and every output a clock-to-output arc in
+       both views. ``scan_mode`` (a constant in each mode) and the reserved
+       ``pred_desc[47:25]`` have none, as the integration notes say.
+     - ``make check-views`` on the hand-off views, and its fault case with the
+       hold arcs of ``rst_reg_n`` taken out
    * - W5
      - The layout picture colours cells by unit, and nothing says which colour
        is which unit.
      - low
-     - A legend in the picture.
-     - layout picture legend
+     - A legend right of the die names the colour of each unit.
+     - the layout picture in ``runs/``
    * - W6
      - The equivalence check has never been seen to find a difference. Its
        only bad input, one gate changed, ended undecided at the time budget.
        That counts as a failure, but it is not a counterexample.
      - low
-     - A bad input on which the check fails with a counterexample.
-     - equivalence bad-input cases
+     - A bad input on which the check fails with a counterexample:
+       ``out_valid`` driven inverted gave one in frame 9 (exit 1). The
+       undecided case stays beside it in the tool notes.
+     - equivalence bad-input cases in the tool notes of ``tools/``
    * - W7
      - Chip integration had no integration notes of their own. The documents
        were the specification, the interface description, whose last section
        held a few notes for the decoder top, and this table.
      - medium
      - Integration notes written as their own document.
-     - integration notes
+     - the integration notes in ``doc/``
 
 The readers also recomputed the following and found them sound:
 

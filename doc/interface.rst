@@ -547,6 +547,14 @@ performed before the reset completes its handshake with its read data, because
 a core reset never clears them. The effect of a write performed before the
 reset is undone by the reset.
 
+Resets in test
+~~~~~~~~~~~~~~
+
+With ``scan_mode`` high the reset synchronizers are bypassed, and the
+registers take a reset at their clock edges. A reset made in a test must
+therefore span a rising edge of each clock that it resets: ``rst_core_n`` one
+of ``clk_core``, and ``rst_reg_n`` one of ``clk_reg`` and one of ``clk_core``.
+
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
@@ -627,104 +635,11 @@ accepts either outcome only where the order is free.
    * - Errors of several kinds in one cycle
      - Every STATUS bit concerned is set, and ERROR_COUNT adds one.
 
-Integration notes
------------------
+Integration
+-----------
 
 The decoder top places two identical instances, one in each pipe. They share
-no state. Each takes its own pipe's streams and has its own register port, and
-a reset of one has no effect on the other.
-
-Throughput
-~~~~~~~~~~
-
-A 64 x 64 luma block with its two 32 x 32 chroma blocks takes 1,600 cycles, so
-one pipe needs 778 M cycles per second at 8K and 60 frames per second with
-every block compound, against the 1,125 M that ``clk_core`` gives. Smaller
-blocks cost more cycles per sample, because every strip has two border columns
-and 4-wide chroma blocks are padded to 8.
-
-.. list-table:: Cycles for 8K at 60 frames per second, every block compound, 4:2:0
-   :header-rows: 1
-
-   * - Luma block
-     - Cycles, luma and both chroma blocks
-     - Cycles per second
-   * - 64 x 64
-     - 1,056 + 2 x 272 = 1,600
-     - 778 M
-   * - 32 x 32
-     - 272 + 2 x 72 = 416
-     - 809 M
-   * - 16 x 16
-     - 72 + 2 x 20 = 112
-     - 871 M
-   * - 16 x 8
-     - 36 + 2 x 20 = 76
-     - 1.18 G
-   * - 8 x 16
-     - 40 + 2 x 20 = 80
-     - 1.24 G
-   * - 8 x 32
-     - 80 + 2 x 40 = 160
-     - 1.24 G
-   * - 8 x 8
-     - 20 + 2 x 20 = 60
-     - 1.87 G
-
-8K60 therefore holds for blocks of 16 x 16 and larger. A frame made only of
-8 x 8 blocks needs 1.87 G cycles per second against 1.125 G, and the decoder
-top must plan for such frames. The faster grade takes half the cycles of
-every row, so it gives the same cycles per second at 120 frames per second.
-
-Reset release
-~~~~~~~~~~~~~
-
-The decoder top must release ``rst_core_n`` synchronously to ``clk_core``,
-from a register on that clock. The port has an input delay of 360 ps on
-``clk_core``, and sign-off checks recovery and removal at its synchronizer,
-so the release is seen at the same edge on silicon as in simulation. With the
-release first sampled at ``E1``, the first block may start with a column
-sampled at ``E3``. A block started earlier is lost without an error.
-
-Register requester
-~~~~~~~~~~~~~~~~~~
-
-The requester runs on ``clk_reg`` and keeps the handshake above. It holds
-``reg_req`` low while ``rst_reg_n`` is low, waits for ``reg_ack`` low before a
-new request, and repeats every access that a register-port reset left without
-an acknowledge. It must not assume a fixed response time, since an access waits
-as long as a core reset lasts.
-
-Scan
-~~~~
-
-The macro is timed in two modes. In the functional mode ``scan_en`` and
-``scan_mode`` are low, ``clk_core`` runs at 889 ps and ``clk_reg`` at 4 ns. In
-the shift mode both are high and both clocks run at 10 ns (100 MHz).
-
-There are eight chains of about equal length, from ``scan_in[k]`` to
-``scan_out[k]``, stitched in placement order. The ``clk_reg`` flops sit at the
-end of one chain behind a lockup latch. ``scan_mode`` bypasses the reset
-synchronizers, so ``rst_core_n`` and ``rst_reg_n`` act directly during a test.
-The registers take them at their clock edges, so a reset made in a test must
-span at least one rising edge of each clock that it resets.
-The clock gates take ``scan_en`` as their test enable and are open during
-shift.
-
-Routing over the macro
-~~~~~~~~~~~~~~~~~~~~~~
-
-The macro's signals use M1 to M7. One M7 track in three is kept free over the
-whole macro for the decoder top's reference-fetch bus, and the LEF shows those
-tracks free. Power straps and pins are on M8 and M9, and the power grid's via
-landings on M7 stay off the reserved tracks.
-
-IR drop
-~~~~~~~
-
-The static IR-drop limit is 3% per rail. Drops add through the hierarchy, so
-the 3% is shared between the decoder top's grid and the macro's own. The
-macro's drop is measured from its M8 and M9 pins with 2 mW for each SRAM
-macro, and the decoder top's grid must keep its drop to those pins within what
-the macro leaves. The figure rests on the SRAM macros' typical-only model and
-on the assumed 2 mW, so it is an estimate.
+no state, and a reset of one has no effect on the other. Placement, routing
+over the block, power, the timing views, reset sequencing, throughput by block
+shape and test are in the integration notes (Compound prediction blender
+integration notes).
