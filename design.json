@@ -135,7 +135,7 @@
   },
   "goal": {
     "figure": "bench_block_cycles",
-    "claimed": 528
+    "claimed": 1056
   },
   "lineage": {
     "kind": "own",

@@ -498,30 +498,30 @@ views' ``minimum_period``, the power and the IR drop.
 Figures of the 4-lane sign-off run
 ----------------------------------
 
-These slots are filled from the reports and hand-off views of the 4-lane
-sign-off run.
+The figures above are these, read from the sign-off report and the hand-off
+views of that run. The insertion delays are the rising arcs at a 40 ps slew.
 
-.. |run-signoff| replace:: **open: run and commit**
-.. |fig-die-width| replace:: **open: die width**
-.. |fig-die-height| replace:: **open: die height**
-.. |fig-m7-free-count| replace:: **open: free M7 tracks**
-.. |fig-m7-free-pitch| replace:: **open: free M7 track pitch**
-.. |fig-m7-free-offset| replace:: **open: first free M7 track**
-.. |fig-port-skew| replace:: **open: port register spread at SS**
-.. |fig-ss-insertion-core| replace:: **open: clk_core at SS**
-.. |fig-ff-insertion-core| replace:: **open: clk_core at FF**
-.. |fig-ss-insertion-reg| replace:: **open: clk_reg at SS**
-.. |fig-ff-insertion-reg| replace:: **open: clk_reg at FF**
-.. |fig-m9-width| replace:: **open: M9 pin width**
-.. |fig-m9-pitch| replace:: **open: M9 pair pitch**
-.. |fig-m9-vss-x| replace:: **open: first VSS strap**
-.. |fig-m9-vdd-x| replace:: **open: first VDD strap**
-.. |fig-m8-pitch| replace:: **open: M8 pitch**
-.. |fig-ir-vdd| replace:: **open: VDD drop**
-.. |fig-ir-vss| replace:: **open: VSS drop**
-.. |fig-ir-top-vdd| replace:: **open: VDD share of the top**
-.. |fig-ir-top-vss| replace:: **open: VSS share of the top**
-.. |fig-power| replace:: **open: workload power**
-.. |fig-power-macros| replace:: **open: buffer macro power**
-.. |fig-block-cycles| replace:: **open: workload block cycles**
-.. |fig-chain-lengths| replace:: **open: chain lengths**
+.. |run-signoff| replace:: run 16 of the run records, on commit 0f29d07
+.. |fig-die-width| replace:: 154.440 um
+.. |fig-die-height| replace:: 118.800 um
+.. |fig-m7-free-count| replace:: 805
+.. |fig-m7-free-pitch| replace:: 0.192 um
+.. |fig-m7-free-offset| replace:: 0.016 um
+.. |fig-port-skew| replace:: 5.5 ps
+.. |fig-ss-insertion-core| replace:: 220 to 261 ps
+.. |fig-ff-insertion-core| replace:: 134 to 154 ps
+.. |fig-ss-insertion-reg| replace:: 60 to 63 ps
+.. |fig-ff-insertion-reg| replace:: 38 to 39 ps
+.. |fig-m9-width| replace:: 1.6 um
+.. |fig-m9-pitch| replace:: 12.0 um
+.. |fig-m9-vss-x| replace:: 3.08 um
+.. |fig-m9-vdd-x| replace:: 6.28 um
+.. |fig-m8-pitch| replace:: 5.4 um (VDD and VSS alternating every 2.7 um)
+.. |fig-ir-vdd| replace:: 2.42% (17.0 mV)
+.. |fig-ir-vss| replace:: 2.20% (15.4 mV)
+.. |fig-ir-top-vdd| replace:: 0.58% (4.0 mV)
+.. |fig-ir-top-vss| replace:: 0.80% (5.6 mV)
+.. |fig-power| replace:: 53.9 mW
+.. |fig-power-macros| replace:: 32.8 mW
+.. |fig-block-cycles| replace:: 1,056
+.. |fig-chain-lengths| replace:: 1,703 for chains 0 to 6 and 1,699 for chain 7

@@ -755,9 +755,13 @@ south.
   west (R0) and the east one faces east (MY). The write data of the east macro
   and the read data of the west one cross the pair on M6, about 150 wires
   against 437 tracks.
-- The mask store sits east of the center beside the blend lanes, and the mask
-  generator, blend lanes and output registers fill the east third in the order
-  of the output pins.
+- The mask generator and the blend lanes sit east of the macro pairs, between
+  the buffer's read ports and the output pins. The mask store's 5,440 flops,
+  written from the mask generator and read back into it, take the east third
+  around them.
+- The pins, macros and reserved tracks are fixed by the floorplan script, and
+  the timing-driven placer places the units from them without regions. The
+  layout picture in the run records shows where each unit lands.
 - Intra pins are on the west half of the north edge. The register port and the
   scan and reset pins are on the south edge, with ``clk_core`` at its middle.
 

@@ -215,13 +215,29 @@ overwrote their logs.
      - 0
      - 59.5%
      - `Four lanes`_
+   * - 16
+     - I
+     - 47,982
+     - hand-off views, sign-off (``make signoff`` from a clean clone)
+     - +10.3
+     - +13.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 59.4%
+     - `Sign-off at four lanes`_
 
 .. _Four lanes: four_lanes.rst
+.. _Sign-off at four lanes: signoff_four_lanes.rst
 .. _Clock tree: cts_macro_clock.rst
 .. _Routing: route_macro_access.rst
 .. _Shift hold: shift_hold.rst
 .. _Sign-off: signoff.rst
 
-The records are "Clock tree: macro clock pins and hold buffers", "Routing: no access to the buffer macros'
-pins", "Sign-off timing: hold in shift between the two clocks" and "Sign-off of the routed block", with "First
-synthesis and the lane count" and "Placement at 889 ps" before them. The layout picture is ``cpb_layout.png``.
+The records of the 8-lane block are "Clock tree: macro clock pins and hold buffers", "Routing: no access to the
+buffer macros' pins", "Sign-off timing: hold in shift between the two clocks" and "Sign-off of the routed block",
+with "First synthesis and the lane count" and "Placement at 889 ps" before them, and its sign-off report lines
+are in ``signoff_report_eight_lanes.txt``. The 4-lane block's are "Lane count synthesis", "Layout at four lanes"
+and "Sign-off at four lanes", with its report lines in ``signoff_report.txt``. The layout picture,
+``cpb_layout.png``, is the 4-lane block of run 16.

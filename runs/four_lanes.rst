@@ -72,13 +72,11 @@ I).
 Hold buffers
 ------------
 
-Repair puts in about 3,800 hold buffers over the clock tree, routing and the
-ECO stages, against about 1,000 in the 8-lane block. The 4-lane netlist has
-more register-to-register paths with no logic between them: the half-column
-hold registers beside the buffer, the longer column information lines and the
-odd-row strobes. Repair at the fast corner pads them to the 5 ps margin of the
-clock-tree stage. The buffers cost area, not timing, and setup at the ECO stayed
-between +17 and +20 ps.
+Repair put in between 3,800 and 5,100 hold buffers over the clock tree,
+routing and the ECO in these runs, against about 1,000 in the 8-lane block.
+On the layout of run 16 most of them pad scan inputs between flops behind
+different clock gates (the sign-off record at four lanes has the count). They
+cost area, not timing, and setup at the ECO stayed between +13 and +20 ps.
 
 Runs
 ----

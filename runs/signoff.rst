@@ -3,7 +3,7 @@ Sign-off of the routed block
 
 We ran the full sign-off four times on routed layouts. Runs 7 and 8 (as numbered in the table) were stopped in
 their constraint audit, once their failures were known and a newer RTL or grid was waiting. Runs 9 and 10, on the
-frozen RTL, ran to their end. Run 10 passed, and its report lines are in ``signoff_report.txt``.
+frozen RTL, ran to their end. Run 10 passed, and its report lines are in ``signoff_report_eight_lanes.txt``.
 
 Run 7 failed four checks:
 
