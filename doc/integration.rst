@@ -501,7 +501,7 @@ Figures of the 4-lane sign-off run
 The figures above are these, read from the sign-off report and the hand-off
 views of that run. The insertion delays are the rising arcs at a 40 ps slew.
 
-.. |run-signoff| replace:: run 16 of the run records, on commit 0f29d07
+.. |run-signoff| replace:: run 17 of the run records, the release run of commit 848beeb (tag v1.0), whose figures equal those of run 16
 .. |fig-die-width| replace:: 154.440 um
 .. |fig-die-height| replace:: 118.800 um
 .. |fig-m7-free-count| replace:: 805

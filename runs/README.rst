@@ -227,6 +227,18 @@ overwrote their logs.
      - 0
      - 59.4%
      - `Sign-off at four lanes`_
+   * - 17
+     - I
+     - 47,982
+     - hand-off views, sign-off and release (commit 848beeb, ``v1.0``)
+     - +10.3
+     - +13.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 59.4%
+     - `Sign-off at four lanes`_
 
 .. _Four lanes: four_lanes.rst
 .. _Sign-off at four lanes: signoff_four_lanes.rst
@@ -239,5 +251,6 @@ The records of the 8-lane block are "Clock tree: macro clock pins and hold buffe
 buffer macros' pins", "Sign-off timing: hold in shift between the two clocks" and "Sign-off of the routed block",
 with "First synthesis and the lane count" and "Placement at 889 ps" before them, and its sign-off report lines
 are in ``signoff_report_eight_lanes.txt``. The 4-lane block's are "Lane count synthesis", "Layout at four lanes"
-and "Sign-off at four lanes", with its report lines in ``signoff_report.txt``. The layout picture,
-``cpb_layout.png``, is the 4-lane block of run 16.
+and "Sign-off at four lanes", with the report lines of its release run in ``signoff_report.txt`` (``make
+signoff``) and ``release_report.txt`` (``--release``). The layout picture,
+``cpb_layout.png``, is the 4-lane block of run 16, which run 17 rebuilt the same.

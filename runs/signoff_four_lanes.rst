@@ -6,7 +6,8 @@ a copy of the specification's locked limits, at 8 threads: synthesis of the
 frozen RTL, the flow on the frozen outline to the ECO and the hand-off views,
 then the sign-off command and the project's own checks. The flow repeated run
 15 to the picosecond (placement +10.3 ps, ECO setup +13.4 ps and hold +10.2
-ps). The report lines are in ``signoff_report.txt``.
+ps). The report lines of the release run below, which gave the same figures,
+are in ``signoff_report.txt``.
 
 The sign-off command passed 28 checks and failed one:
 
@@ -116,3 +117,17 @@ Two survivors remain, each unobservable at the ports under legal stimulus:
        once every 64 cycles and read 28 cycles after a column's write, so
        an idle write never reaches an entry that is read for an output
        column.
+
+Release run
+-----------
+
+Run 17 was the release run of commit 848beeb, which holds the renewed record
+and the early-column test above, tagged ``v1.0``. ``make signoff`` from a clean
+clone with a fresh build folder, beside a copy of the locked limits, rebuilt
+the block from the RTL to the hand-off views at 8 threads and ended in
+``SIGNOFF PASS cpb: 29 passed``. Every figure equals run 16's (setup +20.8 ps,
+hold +8.8 ps, 47,982 cells, 1,056 cycles per block, 53.9 mW), and the record
+passed 18 of 18 items. The bench now catches 28 of 30 mutants and all 20 in
+control logic, with the two survivors above. The project's own checks all
+passed on the same layout. Then ``signoff run signoff/cpb.toml --release`` on
+that build gave ``SIGNOFF PASS cpb: 29 passed`` under the release bars, with the same figures; its report lines are in ``release_report.txt``.
