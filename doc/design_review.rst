@@ -34,9 +34,9 @@ to W7.
        columns of a frame never leave.
      - high
      - The buffer is a fixed delay in cycles. Both addresses advance in every
-       ``clk_core`` cycle, a valid bit travels with each entry, and the
-       address counters and read port stay outside the valid-based clock
-       gates. Fixed in the specification (Delay buffer).
+       ``clk_core`` cycle, each column's valid bit travels beside the
+       buffer, and the address counters stay outside the clock gates. Fixed
+       in the specification (Delay buffer).
      - gaps run, with gaps between strips and blocks and an idle tail after
        the last block, and the ``latency_spread_cycles`` goal
    * - R2

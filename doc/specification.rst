@@ -567,8 +567,8 @@ ready. The buffer is four 64 x 64 macros, and macro ``k`` holds rows ``2k`` and
 read once, and the blend lanes take its even rows and then its odd rows.
 
 The buffer is a fixed delay in cycles. Its write and read addresses both
-advance in every cycle, gaps and the idle cycle of each column included, and
-each entry carries its valid bit, so a gap never moves the latency. By the
+advance in every cycle, gaps and the idle cycle of each column included, so a
+gap never moves the latency. By the
 budget above, the reduced odd rows of a column are ready 6 cycles after the
 column was on the ports, and the column's write data is formed from them and
 the held even rows in that cycle. A subblock's first column must be read 34
@@ -581,6 +581,28 @@ So 28 of the 64 entries lie between the two addresses, and in a steady strip
 every other one holds a column, 14 columns in all. The faster grade writes a column in every cycle, 4 cycles after
 it was on the ports, and reads it 22 cycles later, with the read address 21
 behind the write address.
+
+Each macro has a write clock and a read clock, and each of the eight clocks
+has a clock gate of its own beside its macro:
+
+- The write clock runs only in a cycle that writes a column: once in two
+  cycles of a strip with 4 lanes, in every cycle of a strip with 8, and never
+  in a gap.
+- An entry that is not written keeps the column written to it 64 cycles
+  before, so an entry's contents cannot tell a column from a stale one. The
+  valid bit of each column is therefore kept beside the buffer, not in it: it
+  travels with the column information that is delayed from the accumulator to
+  the output register, as the output flag of each stage. Failing case, were
+  the valid bit stored and read with the data: after a block the stream goes
+  idle, every entry of the block still holds its column 64 cycles after it was
+  written, and every column would leave a second time; a strip on the other
+  cycle parity would do the same with the entries between its columns.
+- The read clock runs only for the read of an output column. The read takes
+  one cycle, so the gate is enabled in the cycle before the read, from the
+  output flag of the column that the read returns.
+- With its read clock stopped, a macro keeps its last read data on its
+  outputs. The mask generator and the blend lanes load read data only for an
+  output column, so held data is never used.
 
 Each row uses 32 bits:
 
@@ -695,13 +717,25 @@ the handshake, which ``clk_reg`` (4 ns, asynchronous) clocks. Both trees start
 at the middle of the south edge.
 
 Clock gates turn off the gradient, product and solver stages for blocks that
-are not refined, and every pipeline stage while it holds no valid data. The
-buffer's address counters and read port stay outside the valid-based gates.
-The gates' test enable is ``scan_en``.
+are not refined, and every pipeline stage while it holds no valid data. Each
+buffer macro's write clock is gated by the write of a column and its read clock
+by the read of an output column, as the delay buffer section describes. The
+buffer's address counters stay outside the gates, so that the buffer remains a
+fixed delay. Every gate is the project's clock gate wrapper, and the gates'
+test enable is ``scan_en``, which holds them open while the chains shift.
 
 Full scan uses eight chains of about equal length. The ``clk_reg`` flops sit at
 the end of one chain behind a lockup latch. In the ``shift`` mode both clocks
 run at 10 ns with ``scan_en`` and ``scan_mode`` high.
+
+The chains are stitched by clock gate. The flops behind one gate follow each
+other, in placement order inside the group, and the groups follow each other
+in placement order along the chain. The flops on the ungated clock form groups
+by place. A gated branch reaches its flops at another time than its neighbours,
+so a step from a flop behind one gate to a flop behind another needs hold
+padding at the fast corner, and a step inside a group needs little or none.
+Stitching by gate keeps such steps to about one for each group. Hold is still
+repaired at every corner in both modes.
 
 Floorplan
 ---------
@@ -778,6 +812,20 @@ Clocking
 ``clk_core`` and ``clk_reg`` are built as balanced trees from the middle of the
 south edge. The buffer macros' clock pins hang on the register tree, not on a
 separate macro tree, so that the macros are clocked with their flops. Gated
-branches are balanced against free ones. Port registers on all four edges stay
+branches are balanced against free ones.
+
+Each macro clock pin is driven by its gate through a buffer of its own beside
+the pin. The tree builder would balance a gate's output against the flops'
+leaves as a sink of its own and put the macro on a branch of its own, so the
+clock-tree stage takes each macro gate's clock input off before the tree and
+finds the flops on the gate's input net. After the tree it feeds the gate from
+the net that feeds the leaf driver nearest the pin, one level above the leaf
+buffers: gate plus pin buffer then stand in for leaf driver plus leaf buffer,
+and must match them within the tree's 20 ps skew target. A gate that drives
+the 25 fF pin itself gives a clock slew of about 260 ps against the 60 ps
+limit and arrives about 165 ps late at SS, and 30 ps more at SS on a read
+clock takes the worst path (macro 2's read data into the mask weights)
+negative. The stage reports each macro clock pin's arrival against its flops
+at SS and FF. Port registers on all four edges stay
 within 30 ps of the mean clock arrival, which the port budgets are counted
 from.
