@@ -119,36 +119,134 @@ foreach inst [$block getInsts] {
 set core_flops [dict get $flops core]
 set reg_flops [dict get $flops reg]
 
-# Eight chains of equal length in vertical stripes from west to east, each running north in the west half of its
-# stripe and back south in the east half, so that both ends sit near the south edge. The register-port flops close
-# the westmost chain, which passes the register-port corner.
-set chains 8
-set total [expr {[llength $core_flops] + [llength $reg_flops]}]
-set length [expr {($total + $chains - 1) / $chains}]
+# GROUPS BY CLOCK GATE
+# A gated branch of the tree reaches its flops at another time than its neighbours, so a step of a chain from a flop
+# behind one gate to a flop behind another needs hold padding at the fast corner. The flops behind one gate therefore
+# follow each other along a chain. A flop on the ungated clock is a group of its own, so that such flops fall in
+# between the groups by place and follow each other where they lie together.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[llength [$net getBTerms]]} {
+        return "free [$inst getName]"
+    }
+    return "gate [$net getName]"
+}
 
 proc sort_by {insts axis {order -increasing}} {
     set keyed [lmap inst $insts {list [lindex [$inst getLocation] $axis] $inst}]
     lmap pair [lsort -integer -index 0 $order $keyed] {lindex $pair 1}
 }
 
-proc serpentine {insts} {
-    set by_x [sort_by $insts 0]
-    set half [expr {[llength $by_x] / 2}]
-    set west [sort_by [lrange $by_x 0 [expr {$half - 1}]] 1]
-    set east [sort_by [lrange $by_x $half end] 1 -decreasing]
-    concat $west $east
+# Placement order inside a group: columns 6 um wide from west to east, the first run in the given direction and
+# each next one back.
+proc group_order {insts direction} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set width [expr {6 * $dbu}]
+    set columns {}
+    foreach inst $insts {
+        dict lappend columns [expr {[lindex [$inst getLocation] 0] / $width}] $inst
+    }
+    set order {}
+    foreach column [lsort -integer [dict keys $columns]] {
+        set members [dict get $columns $column]
+        if {$direction eq "north"} {
+            lappend order {*}[sort_by $members 1 -increasing]
+            set direction south
+        } else {
+            lappend order {*}[sort_by $members 1 -decreasing]
+            set direction north
+        }
+    }
+    return $order
 }
 
-set by_x [sort_by $core_flops 0]
+# Groups of the given flops, each as {x y members} with its centre.
+proc clock_groups {insts} {
+    set members {}
+    foreach inst $insts {
+        dict lappend members [clock_group $inst] $inst
+    }
+    set groups {}
+    dict for {key group} $members {
+        set sx 0
+        set sy 0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set count [llength $group]
+        lappend groups [list [expr {$sx / $count}] [expr {$sy / $count}] $group]
+    }
+    return $groups
+}
+
+# Groups in placement order along stripes of about the given flop counts, from west to east. Each stripe runs north
+# in its west half and back south in its east half, so that both ends of a chain sit near the south edge.
+proc stitch_order {groups sizes} {
+    set by_x [lsort -integer -index 0 $groups]
+    set order {}
+    set position 0
+    foreach size $sizes {
+        set stripe {}
+        set count 0
+        while {$position < [llength $by_x] && ($count < $size || ![llength $stripe])} {
+            set group [lindex $by_x $position]
+            lappend stripe $group
+            incr count [llength [lindex $group 2]]
+            incr position
+        }
+        set west {}
+        set east {}
+        set half 0
+        foreach group $stripe {
+            if {$half < $count / 2} {
+                lappend west $group
+            } else {
+                lappend east $group
+            }
+            incr half [llength [lindex $group 2]]
+        }
+        foreach group [lsort -integer -index 1 -increasing $west] {
+            lappend order {*}[group_order [lindex $group 2] north]
+        }
+        foreach group [lsort -integer -index 1 -decreasing $east] {
+            lappend order {*}[group_order [lindex $group 2] south]
+        }
+    }
+    # flops of groups that the sizes left over close the last stripe
+    foreach group [lrange $by_x $position end] {
+        lappend order {*}[group_order [lindex $group 2] south]
+    }
+    return $order
+}
+
+# CHAINS
+# Eight chains of equal length. The register-port flops close the westmost chain, which passes the register-port
+# corner, behind a lockup latch.
+set chains 8
+set total [expr {[llength $core_flops] + [llength $reg_flops]}]
+set length [expr {($total + $chains - 1) / $chains}]
+set sizes {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend sizes [expr {$chain == 0 ? $length - [llength $reg_flops] : $length}]
+}
+set core_groups [clock_groups $core_flops]
+set core_order [stitch_order $core_groups $sizes]
+set reg_order [stitch_order [clock_groups $reg_flops] [list [llength $reg_flops]]]
+if {[llength $core_order] != [llength $core_flops] || [llength $reg_order] != [llength $reg_flops]} {
+    error "scan: the order holds [llength $core_order] and [llength $reg_order] flops of [llength $core_flops] and [llength $reg_flops]"
+}
+puts "scan: [llength $core_groups] clock groups of clk_core flops, [llength $core_flops] flops"
+
 set start 0
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set size [expr {$chain == 0 ? $length - [llength $reg_flops] : $length}]
-    set stripe [lrange $by_x $start [expr {$start + $size - 1}]]
+    set size [lindex $sizes $chain]
+    set order [lrange $core_order $start [expr {$start + $size - 1}]]
     incr start $size
-    set order [serpentine $stripe]
     if {$chain == 0 && [llength $reg_flops]} {
-        set tail [serpentine $reg_flops]
+        set tail $reg_order
         set domain clk_reg
     } else {
         set tail $order
@@ -218,7 +316,16 @@ dict for {chain parts} $orders {
         }
     }
     $out_term connect $previous
+    set steps 0
+    set flops [concat $core_part $reg_part]
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+        set from [clock_group [lindex $flops [expr {$i - 1}]]]
+        set to [clock_group [lindex $flops $i]]
+        if {$from ne $to && ([lindex $from 0] eq "gate" || [lindex $to 0] eq "gate")} {
+            incr steps
+        }
+    }
     puts $report "chain $chain length $count"
-    puts "scan: chain $chain, $count flops"
+    puts "scan: chain $chain, $count flops, $steps steps into or out of a gated group"
 }
 close $report
