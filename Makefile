@@ -26,9 +26,9 @@ all: finish
 INPUTS_synth := $(RTL) $(SDC) tools/synthesis.tcl tools/tools.mk
 INPUTS_floorplan := $(STAMPS)/synth.sum flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl
 INPUTS_place := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan.tcl
-INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl
+INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock_report.tcl
 INPUTS_route := $(STAMPS)/cts.sum flow/route.tcl
-INPUTS_eco := $(STAMPS)/route.sum flow/eco.tcl
+INPUTS_eco := $(STAMPS)/route.sum flow/eco.tcl flow/macro_clock_report.tcl
 INPUTS_finish := $(STAMPS)/eco.sum flow/finish.tcl flow/gds_merge.py
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum

@@ -3,26 +3,41 @@ load_stage place
 
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder would give the buffer macros a tree of their own, clocked well ahead of the flops. Their clock
-# pins come off before the tree and are clocked at the level of its leaves after it.
-set macro_pins {}
+# MACRO CLOCK GATES
+# Each buffer macro clock pin is driven by a clock gate of its own. The tree builder would take the gate for a sink
+# and give the macros a branch of their own, clocked well ahead of or behind their flops, so each gate's clock input
+# comes off before the tree, and the gate is hung at the level above the flops' leaf buffers after it.
+source $flow_dir/macro_clock_report.tcl
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
     foreach pin {wclk rclk} {
         set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
+        set pin_net [$iterm getNet]
+        set gate ""
+        foreach other [$pin_net getITerms] {
+            if {[$other isOutputSignal]} {
+                set gate [$other getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/$pin is not driven by a clock gate"
+        }
+        if {[llength [$pin_net getITerms]] != 2 || [llength [$pin_net getBTerms]]} {
+            error "cts: the clock gate of [$inst getName]/$pin drives more than the pin"
+        }
+        set clock_input [$gate findITerm CLK]
         set neighbours {}
-        foreach other [$net getITerms] {
+        foreach other [[$clock_input getNet] getITerms] {
             if {[[$other getMTerm] getName] eq "CLK" && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
                 lappend neighbours [$other getInst]
             }
         }
         if {![llength $neighbours]} {
-            error "cts: no flop shares the clock of [$inst getName]/$pin"
+            error "cts: no flop shares the clock of [$gate getName]"
         }
-        lappend macro_pins [list $iterm $neighbours]
-        $iterm disconnect
+        lappend macro_gates [list $gate $iterm $neighbours]
+        $clock_input disconnect
     }
 }
 
@@ -36,19 +51,21 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -max_skew 20
 
-# Each macro clock pin gets a buffer of its own beside the pin, driven from the net that feeds the nearest leaf
-# buffer of its flops, so it sits at the leaf level of the tree. A macro clock pin loads 25 fF: hung on a leaf
-# with its long wire, it pushed that leaf's far flops over the clock slew limit.
-set macro_clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Each gate is fed from the net that feeds the leaf driver nearest its pin, one level above the leaf buffers, and
+# drives its pin through a buffer of its own beside the pin: gate and buffer stand in for leaf driver and leaf
+# buffer. A gate that drove the pin's 25 fF itself would give a clock slew far over the limit and a late clock.
+set pin_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_clearance [expr {round(3.0 * $dbu)}]
+set gap [expr {round(0.5 * $dbu)}]
 set index 0
-foreach entry $macro_pins {
-    lassign $entry iterm neighbours
+foreach entry $macro_gates {
+    lassign $entry gate iterm neighbours
     set macro [$iterm getInst]
+    set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        error "cts: [$macro getName]/[[$iterm getMTerm] getName] has no pin shape"
+        error "cts: $pin_name has no pin shape"
     }
     set leaves {}
     foreach flop $neighbours {
@@ -59,32 +76,74 @@ foreach entry $macro_pins {
         }
     }
     set nearest ""
-    foreach driver [lsort -unique $leaves] {
-        lassign [$driver getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    foreach leaf [lsort -unique $leaves] {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$nearest eq "" || $distance < $best} {
-            set nearest $driver
+            set nearest $leaf
             set best $distance
         }
     }
+    set leaf_driver ""
+    foreach other [[[$nearest findITerm A] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set leaf_driver [$other getInst]
+        }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+        error "cts: the leaf [$nearest getName] near $pin_name has no buffer ahead of it"
+    }
 
-    set buffer [odb::dbInst_create $block $macro_clock_master "clkbuf_macro_$index"]
+    # pin buffer beside the pin, on the pin's side of the macro, and the gate beside the buffer
     set box [$macro getBBox]
+    set buffer_width [$pin_buffer_master getWidth]
+    set gate_width [[$gate getMaster] getWidth]
     if {$x < ([$box xMin] + [$box xMax]) / 2} {
-        set buffer_x [expr {[$box xMin] - $pin_clearance - [$macro_clock_master getWidth]}]
+        set buffer_x [expr {[$box xMin] - $pin_clearance - $buffer_width}]
+        set gate_x [expr {$buffer_x - $gap - $gate_width}]
     } else {
         set buffer_x [expr {[$box xMax] + $pin_clearance}]
+        set gate_x [expr {$buffer_x + $buffer_width + $gap}]
     }
-    $buffer setLocation $buffer_x [expr {$y - [$macro_clock_master getHeight] / 2}]
+    set row_y [expr {$y - [$pin_buffer_master getHeight] / 2}]
+    set buffer [odb::dbInst_create $block $pin_buffer_master "clkbuf_macro_$index"]
+    $buffer setLocation $buffer_x $row_y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    puts [format "cts: %s/%s on clkbuf_macro_%d, beside leaf %s %.1f um away" [$macro getName] \
-        [[$iterm getMTerm] getName] $index [$nearest getName] [expr {double($best) / $dbu}]]
+    $gate setLocation $gate_x $row_y
+    $gate setPlacementStatus PLACED
+
+    set gated_net [$iterm getNet]
+    $gated_net setSigType CLOCK
+    set pin_net [odb::dbNet_create $block "clknet_macro_$index"]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    [$gate findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
+    puts [format "cts: %s on %s through clkbuf_macro_%d, gate fed ahead of %s, whose leaf %s is %.1f um away" \
+        $pin_name [$gate getName] $index [$leaf_driver getName] [$nearest getName] [expr {double($best) / $dbu}]]
     incr index
+}
+
+# The gate must drive the pin through its buffer: a gate that drives nothing saves no power.
+foreach entry $macro_gates {
+    lassign $entry gate iterm
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set buffer [$other getInst]
+        }
+    }
+    set driver ""
+    foreach other [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver ne $gate} {
+        error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not driven by its gate [$gate getName]"
+    }
 }
 
 # PORT BUDGETS BEHIND THE TREE
@@ -103,5 +162,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $out/cts.skew.txt
+macro_clock_report $out/cts.macro_clock.txt
+puts [read [open $out/cts.macro_clock.txt]]
 report_stage cts
 save_stage cts

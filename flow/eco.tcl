@@ -106,6 +106,9 @@ check_placement -verbose
 save_stage eco
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage eco
+source $flow_dir/macro_clock_report.tcl
+macro_clock_report $out/eco.macro_clock.txt
+puts [read [open $out/eco.macro_clock.txt]]
 
 set worst_slew 0.0
 set worst_pin ""
