@@ -173,7 +173,7 @@ bench8:
 # PROJECT CHECKS
 # Checks that the sign-off command does not make, run after it. Each prints one line and keeps its output in
 # build/checks. The layout checks take the final layout once it exists, the placed one before.
-.PHONY: project-checks scan-flush x-check fanout slvt check-faults
+.PHONY: project-checks scan-flush x-check fanout slvt hold-buffers check-faults
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 CELL_LIST := $(CHECKS)/cells/cells.f
@@ -182,7 +182,7 @@ LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/cpb.v) $(FLOW_DIR)/place.v)
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 
 project-checks:
-	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt
+	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt hold-buffers
 
 # The kit models its RVT cells only. The LVT and SLVT cells get copies under their own names, without the
 # primitives that the RVT files define already, so the RVT files come first in the list whatever the paths.
@@ -222,6 +222,12 @@ fanout:
 slvt:
 	@$(call check_line,SLVT share within 32% in $(LAYOUT_DEF),$(CHECKS)/slvt.txt,$(call layout_check_run,tests/check_slvt.tcl,$(LAYOUT_DEF)))
 
+# Release 1.1 stitches the scan chains by clock gate, which must bring the hold buffers to 1,500 or fewer.
+MAX_HOLD_BUFFERS := 1500
+hold-buffers:
+	@$(call check_line,at most $(MAX_HOLD_BUFFERS) hold buffers in $(LAYOUT_NETLIST),$(CHECKS)/hold_buffers.txt,python3 tests/count_hold_buffers.py $(LAYOUT_NETLIST) $(MAX_HOLD_BUFFERS))
+	@sed -n '2p' $(CHECKS)/hold_buffers.txt | sed 's/^/      /'
+
 # FAULTS
 # Every check above must fail on a copy of its input with one fault in it, and fail for that fault: the report
 # must hold the check's own finding, so that a check that cannot run does not count.
@@ -236,6 +242,7 @@ check-faults: $(CELL_LIST)
 	@sed '/offset_broadcast.offset_x\[0\]\$$_DFF[A-Z_]* /,/;/ s/\.SI([^)]*)/.SI(1'\''b0)/' $(LAYOUT_NETLIST) > $(FAULTS)/broken_chain.v
 	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/broken_chain.v
 	@awk '$$2 == 2 {$$4 = $$4 - 4} {print}' $(SCAN_CHAINS) > $(FAULTS)/short_record.txt
+	@python3 tests/extra_hold_buffers.py $(LAYOUT_NETLIST) $(FAULTS)/extra_hold_buffers.v $$(($(MAX_HOLD_BUFFERS) + 1))
 	@sed 's/(rst_core_n)/(1'\''b1)/' $(LAYOUT_NETLIST) > $(FAULTS)/no_core_reset.v
 	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/no_core_reset.v
 	@for fault in fanout slvt floorplan; do \
@@ -245,6 +252,7 @@ check-faults: $(CELL_LIST)
 	@status=0; \
 	$(call fault_line,scan chain broken at one flop,$(FAULTS)/broken_chain.txt,FAILS: expected length,$(call scan_flush_run,$(FAULTS)/broken_chain.v,$(SCAN_CHAINS))) || status=1; \
 	$(call fault_line,chain record four flops short,$(FAULTS)/short_chain.txt,flushes as length,$(call scan_flush_run,$(LAYOUT_NETLIST),$(FAULTS)/short_record.txt)) || status=1; \
+	$(call fault_line,$$(($(MAX_HOLD_BUFFERS) + 1)) hold buffers added,$(FAULTS)/hold_buffers.txt,hold buffers. more than,python3 tests/count_hold_buffers.py $(FAULTS)/extra_hold_buffers.v $(MAX_HOLD_BUFFERS)) || status=1; \
 	$(call fault_line,core reset tied off,$(FAULTS)/no_core_reset.txt,out_valid or out_start unknown,$(call x_check_run,$(FAULTS)/no_core_reset.v)) || status=1; \
 	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
