@@ -146,6 +146,85 @@ foreach entry $macro_gates {
     }
 }
 
+# REGISTER-PORT CLOCK INSERTION
+# In the shift mode both clocks come from the tester with one edge, and the register port's inputs, which count
+# from the clk_reg registers, reach clk_core flops. The clk_reg tree of 37 flops is some 240 ps shorter at SS than
+# the clk_core tree, which hold repair filled with about eight buffers on each such input. Buffers ahead of the
+# clk_reg tree bring its mean arrival up to that of clk_core instead. Outside shift the clocks are asynchronous and
+# every crossing is bounded without clock latency, so the delay changes no functional path.
+proc mean_arrival {port} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {[macro_clock_port $clock] ne $port} continue
+        set sum [expr {$sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# The clock port that a clock net comes from, through buffers, inverters and clock gates.
+proc macro_clock_port {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set reg_port [$block findBTerm clk_reg]
+set port_box [lindex [[lindex [$reg_port getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {round(2.0 * $dbu)}]
+estimate_parasitics -placement
+set core_arrival [mean_arrival clk_core]
+set reg_arrival [mean_arrival clk_reg]
+puts [format "cts: mean arrival at SS %.1f ps on clk_core, %.1f ps on clk_reg" $core_arrival $reg_arrival]
+set index 0
+while {$reg_arrival < $core_arrival - 10.0} {
+    if {$index == 16} {
+        error "cts: 16 buffers ahead of the clk_reg tree leave it [expr {$core_arrival - $reg_arrival}] ps short"
+    }
+    set port_net [$reg_port getNet]
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block $delay_master "clkbuf_reg_delay_$index"]
+    $buffer setLocation [expr {$port_x - [$delay_master getWidth] / 2}] [expr {$port_y + $index * [$delay_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_reg_delay_$index"]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    estimate_parasitics -placement
+    set reg_arrival [mean_arrival clk_reg]
+    incr index
+}
+puts [format "cts: %d buffers ahead of the clk_reg tree, mean arrival at SS %.1f ps against %.1f ps on clk_core" \
+    $index $reg_arrival $core_arrival]
+
 # PORT BUDGETS BEHIND THE TREE
 # The constraints are read again, so the port delays count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
@@ -156,7 +235,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

@@ -94,7 +94,7 @@ dict for {driver entry} $slews {
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 3
+repair_hold 3
 detailed_placement
 global_route -end_incremental
 filler_placement $fillers

@@ -17,7 +17,7 @@ report_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

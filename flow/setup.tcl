@@ -40,6 +40,17 @@ set lef_files [list \
 # Cells that crowd the lowest metal, and scan and gate cells that only the scan step puts in.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICGx*DC*}
 
+# Hold repair may use the kit's delay cells, which the bar on the cells above keeps from every other repair. One
+# delay cell pads a path as far as two or three of the smallest buffers, in about the area of one.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+    global hold_cells dont_use
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $dont_use
+}
+
 # Filler cells in every threshold flavour, since each flavour has its own implant layer and a row mixes them.
 set fillers {}
 foreach vt {L R SL} {
