@@ -240,6 +240,44 @@ overwrote their logs.
      - 59.4%
      - `Sign-off at four lanes`_
 
+Release 1.1
+-----------
+
+Each run here goes from synthesis to the ECO on the outline of release 1.0. Netlist J is the RTL with the buffer
+macros' write and read clocks gated. Setup and hold are the flow's own worst slack at the ECO, and the hold
+buffers are those of the final netlist, counted by ``tests/count_hold_buffers.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 18
+     - J
+     - chains stitched by clock gate; each macro clock gate hung above the leaf buffers with a buffer to its pin
+     - hand-off views, then placement, routing, size, clock, slack and power sign-off checks
+     - +14.9
+     - +20.5
+     - 0
+     - +9.9
+     - 2,291
+     - 0
+     - 0
+     - 58%
+     - `Release 1.1`_
+
+.. _Release 1.1: release_1_1.rst
 .. _Four lanes: four_lanes.rst
 .. _Sign-off at four lanes: signoff_four_lanes.rst
 .. _Clock tree: cts_macro_clock.rst

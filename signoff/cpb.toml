@@ -137,3 +137,10 @@ max = 154.45
 figure = "die_height_um"
 min = 118.79
 max = 118.81
+
+# POWER
+# Release 1.1 gates the buffer macros' clocks for at most 45 mW on the workload at TT. The figure rests on the
+# macro's typical-only model, so it is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 45.0
