@@ -21,7 +21,7 @@ pins, and the flops on that leaf were late too (scan shift paths into them faile
 of 10 ps on top of the 8 ps hold uncertainty took in about 2,600 more endpoints than a margin of 0, most of them
 scan shift paths, for slack that placement estimates can't resolve.
 
-We changed three things in the clock tree stage:
+Three things changed in the clock tree stage:
 
 - each macro clock pin goes onto the nearest leaf buffer of its flops that no other macro pin uses, measured from
   the pin itself;

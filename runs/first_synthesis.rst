@@ -1,8 +1,8 @@
 First synthesis and the lane count
 ==================================
 
-We synthesized the full RTL at 889 ps with the slow-corner LVT and RVT cells
-(SLVT allowed where timing needs it) and counted cells before choosing
+The full RTL was synthesized at 889 ps with the slow-corner LVT and RVT cells
+(SLVT allowed where timing needs it), and its cells were counted before choosing
 ``LANES``. Cells are counted as synthesis reports them, with registers kept
 and no scan flops yet.
 
@@ -37,13 +37,13 @@ stood out in the per-module counts:
   an inverter after many of them. Inverters were 14,500 of the 25,200 cells of
   the front datapath.
 
-We kept ``LANES`` = 8, against the rule of choosing the count nearest the
+``LANES`` stayed at 8, against the rule of choosing the count nearest the
 estimate. Halving the lanes halves the gradient, product and blend lanes and
 the per-lane wedge lookups, about 17,000 cells by the module counts, and
 leaves the mask store, solver, input registers and control as they are. The
 half-column sequencing would add 1,000 to 2,000 cells, so a 4-lane unit would
 land near 44,000 cells, 6,000 under the estimate, where 8 lanes are 9,400
-over it. By that estimate 4 lanes come nearer. We kept 8 because only 8 lanes
+over it. By that estimate 4 lanes come nearer. 8 stayed because only 8 lanes
 meet the locked throughput goal of 528 cycles per 64 x 64 block, and with it
 8K at 120 frames per second, and keep 3 of the 27 latency cycles for
 placement, while the cells stay well inside the ceiling of 150,000 that the

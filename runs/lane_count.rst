@@ -1,7 +1,7 @@
 Lane count synthesis
 ====================
 
-We synthesized the RTL at both legal lane counts with the same script and
+The RTL was synthesized at both legal lane counts with the same script and
 settings (slow corner, LVT and RVT with SLVT where timing needs it, registers
 kept, 889 ps), changing only ``LANES``. Cells are counted as synthesis reports
 them, before scan and layout. The area includes the four buffer macros.

@@ -1,7 +1,7 @@
 Sign-off of the routed block
 ============================
 
-We ran the full sign-off four times on routed layouts. Runs 7 and 8 (as numbered in the table) were stopped in
+The full sign-off ran four times on routed layouts. Runs 7 and 8 (as numbered in the table) were stopped in
 their constraint audit, once their failures were known and a newer RTL or grid was waiting. Runs 9 and 10, on the
 frozen RTL, ran to their end. Run 10 passed, and its report lines are in ``signoff_report_eight_lanes.txt``.
 
@@ -116,7 +116,7 @@ was built, 30 um away. A macro clock pin loads 25 fF, against under 1 fF for a f
 wire with a large load at its end. Measured at the typical corner on the run 9 database, seven of the eight
 leaves that carried a macro pin were over 50 ps (54.0 to 60.3 ps), and no other leaf was.
 
-We changed two things in the flow:
+Two things changed in the flow:
 
 - The tree stage gives each macro clock pin a BUFx8 of its own, placed 3 um off the macro's pin side and
   driven from the net that feeds the nearest leaf buffer of the macro's flops. The macro is then clocked at
@@ -130,7 +130,7 @@ We changed two things in the flow:
   eco: worst typical-corner clock pin slew 45.5 ps at front.input_stage.port_gate.gate_cell/CLK, 0 drivers over 54 ps
 
 The ECO stage counts clock gate and buffer inputs too, which is why it reads higher than sign-off. To see the
-sizing work, we ran the ECO stage once more on a scratch copy of the routed database with the target at 40 ps. It
+sizing work, the ECO stage ran once more on a scratch copy of the routed database with the target at 40 ps. It
 sized up five buffers, the router reported no violation, and the worst pin fell from 45.5 to 41.9 ps, at a cost
 of 9 ps of setup slack. That copy was not kept.
 
@@ -203,7 +203,7 @@ either detailed route.
 The ECO's hold repair found no hold violation at +7.3 ps, yet it inserted 985 hold buffers and resized 149 cells.
 Its log (``build/flow/eco.log`` of this run) says why: the router's hold repair pads endpoints whose hold slack it
 judges too narrow for coupling and variation, 1,493 of them here, within a share of the area that it bounds
-itself. A hold margin just under zero would leave the padding out. We keep it, since FF hold at sign-off is
+itself. A hold margin just under zero would leave the padding out. It stays, since FF hold at sign-off is
 +9.8 ps with it, and the buffers add 76 um2 (0.6%) to the area.
 
 The sign-off command passed every check:
@@ -287,7 +287,7 @@ bench on the RTL and the netlists and caught 27 of 30 mutants and all 20 judged 
    * - subblock tag bit 1 stuck at 1
      - The offsets now expire 8 cycles after they are loaded, and at most
        four subblocks start in 8 cycles, so 16 distinct tags still tell every
-       pair apart. We take it as equivalent, but the sign-off's proof did not
+       pair apart. It is taken as equivalent, but the sign-off's proof did not
        settle it in its time.
    * - write enable of buffer macro 2 stuck at 1
      - It writes the macro in idle cycles too. Those entries are read with

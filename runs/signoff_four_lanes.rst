@@ -22,7 +22,7 @@ The sign-off command passed 28 checks and failed one:
   levels, faults
 
 The record still held run 10's figures of the 8-lane block, which the 4-lane
-block was built to move. We renewed it from this layout with
+block was built to move. It was renewed from this layout with
 ``signoff run signoff/cpb.toml --only bench,size,placement,routing,power,slack,exceptions,goals,record --record``,
 the checks that give the recorded figures, and committed the new
 ``signoff.csv``. The project's own checks all passed on the same layout: scan
@@ -79,8 +79,8 @@ flop across the clock gates of the mask store's 256 groups and of the
 pipeline stages, whose gated clocks reach the flops at different times, and
 the fast corner needs padding between the output of one flop and the scan
 input of the next. The buffers cost about 4% of the cell area and no setup
-slack. Ordering each chain by clock gate would save most of them, and we left
-it for a later layout.
+slack. Ordering each chain by clock gate would save most of them, which was left
+for a later layout.
 
 Mutants that survive
 --------------------
