@@ -17,6 +17,12 @@ findings that held are L2 to L4, and two other points needed no change. A
 reading of the landed 8-lane repository, with no flow run, found the cases W1
 to W7.
 
+A reading of release 1.0 (commit 848beeb) and its sign-off reports found two
+kinds of waste, V1 and V2, which release 1.1 removes. Its plan was then read
+by one reader, given the requirements, the whole plan and the released
+repository, who hunted faults of all three kinds in the change and found P1
+and P2.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -300,6 +306,59 @@ to W7.
      - Integration notes written as their own document.
      - the integration notes in ``doc/``
 
+   * - V1
+     - 5,067 hold buffers, about 4% of the cell area. 3,443 of their 4,205
+       chains end at a scan input, because the chains were stitched in
+       placement order across the gated branches of the mask store's 256
+       groups and of the pipeline stages.
+     - medium
+     - The chains are stitched by clock gate, then in placement order inside
+       a group. Fixed in the specification (Clocks, clock gating and scan),
+       with the clk_reg tree's insertion matched to clk_core's and hold
+       padded with the kit's delay cells (Clocking).
+     - ``make hold-buffers`` (at most 1,500, seen to fail on a netlist with
+       1,501 more), and the hold-buffer table in the run records
+   * - V2
+     - Both clock pins of each buffer macro toggle in every cycle. At 1.345 pJ
+       an edge of each pin that is about 24 mW of the 32.8 mW in the macros,
+       although a column is written once and read once in two cycles, and
+       nothing in gaps.
+     - medium
+     - Each macro's write clock is gated by the write of a column and its read
+       clock by the read of an output column, with the valid bit kept beside
+       the buffer. Fixed in the specification (Delay buffer).
+     - the ``power_mw`` goal of at most 45 mW in the sign-off configuration,
+       and the gaps, parity, early_column, core_reset and workload runs of
+       the bench, unchanged
+   * - P1
+     - The clock-tree stage took a macro clock pin off before the tree by the
+       flops on the pin's net. Behind a gate that net holds only the pin, so
+       the stage stops with no flop found; a search that looks through the
+       gate instead rewires the pin to an ungated leaf buffer, the gate drives
+       nothing and no power is saved.
+     - high
+     - The stage takes each gate's clock input off, finds the flops on the
+       gate's input net, and after the tree hangs the gate one level above the
+       leaf buffers with a buffer between gate and pin. It stops if a pin is
+       not driven by its gate through that buffer. Fixed in the specification
+       (Clocking).
+     - the clock-tree stage's report of each macro pin's arrival, and the
+       power figure of the sign-off
+   * - P2
+     - A gate of the smallest drive driving the 25 fF pin gives a clock slew
+       near 260 ps against the 60 ps limit and about 165 ps more delay at SS,
+       so the worst path of 1.0 (macro 2's read data into the mask weights,
+       +20.8 ps) goes to about -145 ps. Behind a gate driving a buffer, 30 ps
+       more at SS still takes it negative, and 14 ps more at FF on the write
+       clock adds about one hold buffer on each of 284 write pins.
+     - high
+     - A buffer between gate and pin, the gate fed one level above the leaf
+       buffers so that gate and buffer match leaf driver and leaf buffer
+       within the 20 ps skew target, and each macro pin's arrival against its
+       flops reported at SS and FF. Fixed in the specification (Clocking).
+     - the clock-tree and ECO reports of the macro pins' arrival, setup at SS
+       and hold at FF in the sign-off, clock slew, and the hold-buffer count
+
 The readers also recomputed the following and found them sound:
 
 - 528 cycles per 64 x 64 block, and 778 M cycles per second at 8K120
@@ -341,3 +400,12 @@ store write that is formed from two half-columns with 4 lanes.
 
 The runs and checks named for L2 to L4 and W1 to W7 are those of the 4-lane
 build.
+
+For release 1.1 the reader found the following sound: the power estimate
+(24.2 mW of macro clock power, about 12.3 mW saved at a column every two
+cycles, about 41.6 mW in all); enabling the read clock in the cycle before the
+read; early columns, gaps, both cycle parities, a core reset in mid-traffic,
+the first cycle after a reset, scan shift with the gates held open by
+``scan_en``, and the 8-lane value; the latencies of 26 and 40 cycles; and hold
+at scan inputs when both flops are on one leaf. The figures that cover V1 to
+P2 are in the run records' "Release 1.1".

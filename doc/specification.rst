@@ -21,8 +21,8 @@ numbers refer to it.
 Arithmetic conventions
 ----------------------
 
-All values are integers. We use the standard's functions from section 4.7
-(mathematical functions):
+All values are integers. The standard's functions from section 4.7
+(mathematical functions) apply:
 
 - ``Round2(x, n)`` is ``(x + 2^(n-1)) >> n`` with an arithmetic shift, and
   ``x`` for ``n = 0``.
@@ -31,7 +31,7 @@ All values are integers. We use the standard's functions from section 4.7
 - ``Clip3(lo, hi, x)`` limits ``x`` to ``[lo, hi]``.
 - ``FloorLog2(x)`` is the position of the leading one of ``x > 0``.
 
-We add one of our own. ``Reduce8(x, n) = Clip3(-128, 127, Round2Signed(x, n))``
+One more is defined here. ``Reduce8(x, n) = Clip3(-128, 127, Round2Signed(x, n))``
 reduces a gradient or difference to 8 bits signed.
 
 Sample formats
@@ -270,7 +270,7 @@ Arithmetic implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL may compute any of the steps above in another order or form as long as
-every result is the same bit for bit. We use three freedoms.
+every result is the same bit for bit. The RTL takes three freedoms.
 
 - The squares ``u^2``, ``v^2`` and ``b^2`` are squarers, which need about half
   the partial products of a multiplier ("Generating high-performance
@@ -381,7 +381,7 @@ With wedge inter-intra, the weights are the wedge weights above.
 Latency and throughput
 ----------------------
 
-The unit never stalls. We build it with ``LANES`` = 4, so each lane takes two
+The unit never stalls. It is built with ``LANES`` = 4, so each lane takes two
 rows of a column and a column takes two cycles. Both lane counts were
 synthesized with the same script and settings (run records, Lane count
 synthesis).
@@ -411,7 +411,7 @@ goals.
 A column is sampled at a rising edge ``E`` of ``clk_core``. Each output column
 (interior and not padding) is driven on ``out_data`` from edge ``E + 39``, so
 the receiver samples it at ``E + 40``, whatever the block's mode, size or gaps.
-We call this a column latency of 40 cycles, counted from the cycle in which the
+This is a column latency of 40 cycles, counted from the cycle in which the
 column is on the input ports to the cycle in which it is on ``out_data``. The
 subblock latency, from the cycle in which a subblock's last column is on the
 ports to the cycle in which its first output column is on ``out_data``, is 26
@@ -826,6 +826,20 @@ the 25 fF pin itself gives a clock slew of about 260 ps against the 60 ps
 limit and arrives about 165 ps late at SS, and 30 ps more at SS on a read
 clock takes the worst path (macro 2's read data into the mask weights)
 negative. The stage reports each macro clock pin's arrival against its flops
-at SS and FF. Port registers on all four edges stay
+at SS and FF.
+
+The ``clk_reg`` tree of 37 flops is about 210 ps shorter at SS than the
+``clk_core`` tree. In the ``shift`` mode both clocks come from the tester with
+one edge, and the register port's inputs, whose budgets count from the
+``clk_reg`` registers, reach ``clk_core`` flops; hold repair filled that gap
+with about eight buffers on each such input. Buffers ahead of the ``clk_reg``
+tree therefore bring its mean arrival at SS to within 10 ps of that of
+``clk_core``. Outside ``shift`` the clocks are asynchronous and every crossing
+is bounded without clock latency, so the delay moves no functional path, and
+the register port's budgets follow the tree.
+
+Hold repair pads paths with the kit's delay cells as well as buffers. One
+delay cell pads a path as far as two or three of the smallest buffers, in
+about the area of one. No other repair may use them. Port registers on all four edges stay
 within 30 ps of the mean clock arrival, which the port budgets are counted
 from.
