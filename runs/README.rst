@@ -276,6 +276,19 @@ buffers are those of the final netlist, counted by ``tests/count_hold_buffers.py
      - 0
      - 58%
      - `Release 1.1`_
+   * - 19
+     - J
+     - hold padded with the kit's delay cells; clk_reg tree delayed to the clk_core tree
+     - hand-off views, sign-off (``make signoff``), record renewed
+     - +14.9
+     - +24.3
+     - 0
+     - +10.7
+     - 1,110
+     - 0
+     - 0
+     - 57.2%
+     - `Release 1.1`_
 
 .. _Release 1.1: release_1_1.rst
 .. _Four lanes: four_lanes.rst
@@ -290,5 +303,6 @@ buffer macros' pins", "Sign-off timing: hold in shift between the two clocks" an
 with "First synthesis and the lane count" and "Placement at 889 ps" before them, and its sign-off report lines
 are in ``signoff_report_eight_lanes.txt``. The 4-lane block's are "Lane count synthesis", "Layout at four lanes"
 and "Sign-off at four lanes", with the report lines of its release run in ``signoff_report.txt`` (``make
-signoff``) and ``release_report.txt`` (``--release``). The layout picture,
-``cpb_layout.png``, is the 4-lane block of run 16, which run 17 rebuilt the same.
+signoff``) and ``release_report.txt`` (``--release``). Release 1.1's record is "Release 1.1: gated macro
+clocks and scan chains stitched by clock gate". The layout picture, ``cpb_layout.png``, is the 4-lane block of
+release 1.1 from run 19, drawn by ``make picture``.
