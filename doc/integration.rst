@@ -169,7 +169,10 @@ at the block's clock pin.
 
 The figures are the views' ``max_clock_tree_path`` and ``min_clock_tree_path``
 arcs, read at a 40 ps slew at the clock pin. The views give them for every
-slew.
+slew. Buffers ahead of the ``clk_reg`` tree bring its mean arrival to that of
+``clk_core``, so that in the shift mode, where the tester drives both clocks
+from one edge, the register port's inputs reach the ``clk_core`` flops without
+hold padding.
 
 Arcs in the views
 ~~~~~~~~~~~~~~~~~
@@ -405,7 +408,8 @@ Test
 ----
 
 The block has full scan in eight chains, from ``scan_in[k]`` to
-``scan_out[k]``, stitched in placement order. Their lengths are
+``scan_out[k]``, stitched by clock gate and in placement order inside each
+gate's group. Their lengths are
 |fig-chain-lengths| flops, from chain 0 to chain 7. Chain 0 ends with the
 ``clk_reg`` flops of the register port behind one lockup latch, so
 ``scan_out[0]`` comes from a ``clk_reg`` flop. The hand-off netlist holds the
@@ -507,21 +511,21 @@ views of that run. The insertion delays are the rising arcs at a 40 ps slew.
 .. |fig-m7-free-count| replace:: 805
 .. |fig-m7-free-pitch| replace:: 0.192 um
 .. |fig-m7-free-offset| replace:: 0.016 um
-.. |fig-port-skew| replace:: 5.5 ps
-.. |fig-ss-insertion-core| replace:: 220 to 261 ps
-.. |fig-ff-insertion-core| replace:: 134 to 154 ps
-.. |fig-ss-insertion-reg| replace:: 60 to 63 ps
-.. |fig-ff-insertion-reg| replace:: 38 to 39 ps
+.. |fig-port-skew| replace:: 5.7 ps
+.. |fig-ss-insertion-core| replace:: 208 to 246 ps
+.. |fig-ff-insertion-core| replace:: 125 to 147 ps
+.. |fig-ss-insertion-reg| replace:: 261 to 267 ps
+.. |fig-ff-insertion-reg| replace:: 154 to 157 ps
 .. |fig-m9-width| replace:: 1.6 um
 .. |fig-m9-pitch| replace:: 12.0 um
 .. |fig-m9-vss-x| replace:: 3.08 um
 .. |fig-m9-vdd-x| replace:: 6.28 um
 .. |fig-m8-pitch| replace:: 5.4 um (VDD and VSS alternating every 2.7 um)
-.. |fig-ir-vdd| replace:: 2.42% (17.0 mV)
-.. |fig-ir-vss| replace:: 2.20% (15.4 mV)
-.. |fig-ir-top-vdd| replace:: 0.58% (4.0 mV)
-.. |fig-ir-top-vss| replace:: 0.80% (5.6 mV)
-.. |fig-power| replace:: 53.9 mW
-.. |fig-power-macros| replace:: 32.8 mW
+.. |fig-ir-vdd| replace:: 1.48% (10.4 mV)
+.. |fig-ir-vss| replace:: 1.35% (9.4 mV)
+.. |fig-ir-top-vdd| replace:: 1.52% (10.6 mV)
+.. |fig-ir-top-vss| replace:: 1.65% (11.6 mV)
+.. |fig-power| replace:: 39.6 mW
+.. |fig-power-macros| replace:: 20.0 mW
 .. |fig-block-cycles| replace:: 1,056
 .. |fig-chain-lengths| replace:: 1,703 for chains 0 to 6 and 1,699 for chain 7
