@@ -9,7 +9,7 @@ other. These notes give what the top needs to place, route, power, time, reset
 and test the macro. The behaviour at the pins is fixed in the interface
 description and the arithmetic in the specification.
 
-Every layout figure below comes from the 4-lane sign-off run (|run-signoff|)
+Every layout figure below comes from the sign-off run of release 1.1 (|run-signoff|)
 and its hand-off views. Such figures appear as named slots, and all of them
 are listed together at the end of these notes. Rules and budgets hold whatever
 the run gives.
@@ -499,13 +499,13 @@ The buffer macro has a typical-only timing and power model. Every figure that
 rests on it is an estimate: the paths into and out of the macros and so the
 views' ``minimum_period``, the power and the IR drop.
 
-Figures of the 4-lane sign-off run
-----------------------------------
+Figures of the sign-off run
+---------------------------
 
 The figures above are these, read from the sign-off report and the hand-off
 views of that run. The insertion delays are the rising arcs at a 40 ps slew.
 
-.. |run-signoff| replace:: run 17 of the run records, the release run of commit 848beeb (tag v1.0), whose figures equal those of run 16
+.. |run-signoff| replace:: run 19 of the run records, ``make signoff`` on the layout of release 1.1
 .. |fig-die-width| replace:: 154.440 um
 .. |fig-die-height| replace:: 118.800 um
 .. |fig-m7-free-count| replace:: 805
