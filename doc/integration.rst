@@ -505,7 +505,7 @@ Figures of the sign-off run
 The figures above are these, read from the sign-off report and the hand-off
 views of that run. The insertion delays are the rising arcs at a 40 ps slew.
 
-.. |run-signoff| replace:: run 19 of the run records, ``make signoff`` on the layout of release 1.1
+.. |run-signoff| replace:: run 20 of the run records, the release run of commit 837fd3a (tag v1.1), whose figures equal those of run 19
 .. |fig-die-width| replace:: 154.440 um
 .. |fig-die-height| replace:: 118.800 um
 .. |fig-m7-free-count| replace:: 805

@@ -289,6 +289,19 @@ buffers are those of the final netlist, counted by ``tests/count_hold_buffers.py
      - 0
      - 57.2%
      - `Release 1.1`_
+   * - 20
+     - J
+     - none: release run of commit 837fd3a (``v1.1``) from a clean clone
+     - hand-off views, sign-off (``make signoff``) and release
+     - +14.9
+     - +24.3
+     - 0
+     - +10.7
+     - 1,110
+     - 0
+     - 0
+     - 57.2%
+     - `Release 1.1`_
 
 .. _Release 1.1: release_1_1.rst
 .. _Four lanes: four_lanes.rst
@@ -304,5 +317,7 @@ with "First synthesis and the lane count" and "Placement at 889 ps" before them,
 are in ``signoff_report_eight_lanes.txt``. The 4-lane block's are "Lane count synthesis", "Layout at four lanes"
 and "Sign-off at four lanes", with the report lines of its release run in ``signoff_report.txt`` (``make
 signoff``) and ``release_report.txt`` (``--release``). Release 1.1's record is "Release 1.1: gated macro
-clocks and scan chains stitched by clock gate". The layout picture, ``cpb_layout.png``, is the 4-lane block of
-release 1.1 from run 19, drawn by ``make picture``.
+clocks and scan chains stitched by clock gate", with the report lines of its release run in
+``signoff_report_1_1.txt`` (``make signoff``) and ``release_report_1_1.txt`` (``--release``). The layout picture,
+``cpb_layout.png``, is the 4-lane block of release 1.1 from run 19, drawn by ``make picture``, which run 20 rebuilt
+the same.

@@ -4,8 +4,8 @@ Release 1.1: gated macro clocks and scan chains stitched by clock gate
 Release 1.0 (run 17) left two kinds of waste in its reports: 5,067 hold buffers, most of them padding scan
 inputs between flops behind different clock gates, and buffer macro clock pins that toggle in every cycle, 24.3
 mW of its 53.9 mW by its power report. Release 1.1 gates each macro's write and read clocks and stitches the
-scan chains by clock gate, on the outline, pins, macro places and latencies of 1.0. Both runs below went from
-synthesis of netlist J (the RTL with the gated macro clocks) to the ECO at 8 threads.
+scan chains by clock gate, on the outline, pins, macro places and latencies of 1.0. Both runs below took netlist J
+(the RTL with the gated macro clocks) through the layout flow, from the floorplan to the ECO, at 8 threads.
 
 Run 18: chains by clock gate, gates above the leaf buffers
 ----------------------------------------------------------
@@ -71,6 +71,16 @@ other macros' read paths have +44.7 to +61.9 ps, and the write data meets hold a
 four figures come from a session of the layout tool on the sign-off's own extracted parasitics, and are estimates,
 since the macro has a typical-only model. The worst setup path of the sign-off is now inside the mask generator
 (+31.0 ps).
+
+Run 20: release
+---------------
+
+Run 20 was ``make signoff`` from a clean clone of commit 837fd3a, with a fresh build folder, at 8 threads. The flow
+repeated run 19 to the last byte of the final DEF (ECO setup +24.3 ps and hold +10.7 ps, 1,110 hold buffers).
+The sign-off command gave ``SIGNOFF PASS cpb: 29 passed``, the record within its 2%, and the project's own checks
+all passed on the same layout. Then ``signoff run signoff/cpb.toml --release`` on that build gave ``SIGNOFF PASS
+cpb: 29 passed`` under the release bars, with the same figures. The report lines are in
+``signoff_report_1_1.txt`` and ``release_report_1_1.txt``, and the figures of the README are run 20's.
 
 Before and after
 ----------------
@@ -162,7 +172,7 @@ mW per macro that the specification adds for IR drop stays in the figure.
 Mutants
 -------
 
-The mutant draw is the same as in 1.0, and the same two survive within the bar: bit 1 of the subblock tag stuck at
+The same two mutants as in 1.0 survive, within the bar: bit 1 of the subblock tag stuck at
 1, and the write enable of buffer macro 2 stuck at 1. The second now sits in the new wrapper of the macro, and is
 equivalent in the functional mode: the macro's write clock is gated by the same write enable, so the clock reaches
 the macro only in a cycle in which the enable is high already. In the shift mode the gate is open, but an entry
