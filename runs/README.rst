@@ -302,6 +302,19 @@ buffers are those of the final netlist, counted by ``tests/count_hold_buffers.py
      - 0
      - 57.2%
      - `Release 1.1`_
+   * - 21
+     - J
+     - none: the release run again, of commit 46bb02b, from a clean clone on a new machine
+     - hand-off views, sign-off (``make signoff``) and release
+     - +14.9
+     - +24.3
+     - 0
+     - +10.7
+     - 1,110
+     - 0
+     - 0
+     - 57.2%
+     - `Release 1.1`_
 
 .. _Release 1.1: release_1_1.rst
 .. _Four lanes: four_lanes.rst

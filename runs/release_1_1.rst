@@ -82,6 +82,18 @@ all passed on the same layout. Then ``signoff run signoff/cpb.toml --release`` o
 cpb: 29 passed`` under the release bars, with the same figures. The report lines are in
 ``signoff_report_1_1.txt`` and ``release_report_1_1.txt``, and the figures of the README are run 20's.
 
+Run 21: the release run on a new machine
+----------------------------------------
+
+Run 21 repeated the release run on a new machine, from a clean clone of commit 46bb02b (the records of run 20 on
+top of the release commit 837fd3a), with a fresh build folder, at 8 threads. The flow gave the figures that run
+20 recorded (placement setup +14.9 ps, ECO setup +24.3 ps and hold +10.7 ps, no overflow at the end of global routing,
+no violation after detailed routing, 1,110 hold buffers in 1,052 chains). ``make signoff`` gave ``SIGNOFF PASS
+cpb: 29 passed``, the record within its 2% and every own check passing, and ``signoff run signoff/cpb.toml
+--release`` on that build gave ``SIGNOFF PASS cpb: 29 passed`` again, with setup +31.0 ps at SS, hold +10.2 ps
+at FF, 39.6 mW and 47,829 cells after synthesis. The continuous-integration script, run on the same machine
+from another clean clone with an empty home folder and a minimal path, passed all nine of its steps.
+
 Before and after
 ----------------
 
