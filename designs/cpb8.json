@@ -104,6 +104,9 @@
       "tb/cpb_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "CPB8"
+    ],
     "data": [
       "tests/cases"
     ],
