@@ -1,11 +1,10 @@
 #!/bin/bash
 # Proves a netlist equal to the RTL in functional mode: scan held off, scan outputs left out of both sides.
-# Usage: tools/equivalence.sh NETLIST STAGES_DIR OUT_DIR
+# Usage: tools/equivalence.sh NETLIST STAGES_DIR OUT_DIR, with DESIGN and RTL_FILES from make.
 set -euo pipefail
 
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
-root=$(pwd)
 
 # The prover refuses a path through a link and inputs in its own folder.
 mkdir -p "$3"
@@ -27,10 +26,10 @@ done
 cp "$lib_dir"/fakeregfile_64x64.lib "$out/lib/"
 
 # REFERENCE
-gatesyn ref --top cpb \
+gatesyn ref --top "$DESIGN" \
     --lib "$out/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" --lib "$out/lib/fakeregfile_64x64.lib" \
     --remove-port scan_out --findings "$out/in/reference.findings" \
-    -o "$out/in/reference.v" "$root"/rtl/*.v
+    -o "$out/in/reference.v" $RTL_FILES
 
 # NETLIST WITHOUT SCAN OUTPUTS
 python3 - "$netlist" "$out/in/netlist.v" <<'SCRIPT'
@@ -56,8 +55,8 @@ cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
-verilog_design1_top: cpb
-verilog_design2_top: cpb
+verilog_design1_top: $DESIGN
+verilog_design2_top: $DESIGN
 liberty_files: [$libraries]
 mode: replace
 golden_x: dont_care

@@ -1,5 +1,5 @@
 # gatesyn script, run by tools.mk as: gatesyn tools/synthesis.tcl
-# Reads RTL_FILES, SDC_FILE, SYNTH_DIR, PLATFORM_DIR, NUM_THREADS and optionally LANES from the environment.
+# Reads DESIGN, RTL_FILES, SDC_FILE, SYNTH_DIR, PLATFORM_DIR and NUM_THREADS from the environment.
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -43,20 +43,16 @@ set_keep_registers
 # SLVT cells count as this much larger than their LVT twins.
 set_layout_estimate -figures {leak_price 0.3}
 
-# LANES, when set, overrides the RTL's lane count, so that both legal values go through the same script.
-set parameters {}
-if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
-    lappend parameters -G LANES=$::env(LANES)
-}
-
-read_verilog -top cpb {*}$parameters {*}$::env(RTL_FILES)
-link_design cpb
+# Each grade has its own top over the same RTL, cpb8 with the lane count set inside it.
+set design $::env(DESIGN)
+read_verilog -top $design {*}$::env(RTL_FILES)
+link_design $design
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -effort medium -stages $out/stages
 
-write_netlist -flat $out/cpb.v
+write_netlist -flat $out/$design.v
 write_register_record -flat $out/registers.txt
 
 # REPORTS

@@ -15,6 +15,7 @@ SIMULATOR = poppy sim
 BENCH_RUN = $(SIMULATOR) -f $(1) $(2) --top $(3) --seed 1 $(4)
 # Netlists run in four states on the cells' functions, without their timing, from an option file of cell models.
 NETLIST_SIMULATOR = poppy sim -nospecify --threads 4 -f
+SIM_DEFINE = +define+
 
 # EQUIVALENCE
 # The job proves a netlist against the RTL in functional mode, scan held off: tools/equivalence.sh NETLIST STAGES OUT.
