@@ -1,30 +1,35 @@
 # Stages are redone when the content of their inputs changes: each stage has a stamp holding the hash of its
 # inputs and of the stage before, rewritten only when that hash moves.
 
+# BLOCK
+# make BLOCK=cpb8 builds the 8-lane grade. Each block has its settings in flow/blocks and its own build folder.
+BLOCK ?= cpb
+BLOCK_SETTINGS := flow/blocks/$(BLOCK).mk
+include $(BLOCK_SETTINGS)
 include tools/tools.mk
 
-BUILD := build
+BUILD := build/$(BLOCK)
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
-SIGNOFF_CONFIG := signoff/cpb.toml
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
-RTL := $(sort $(wildcard rtl/*.v))
+RTL := $(sort $(TOP_RTL) rtl/cpb.v $(wildcard rtl/cpb_*.v))
 SDC := constraints/cpb.sdc
 
-export PLATFORM_DIR NUM_THREADS
+export PLATFORM_DIR NUM_THREADS DESIGN LANES CORE_ROWS CORE_SITES MACRO_PAIR_OFFSET
 export SDC_FILE := $(abspath $(SDC))
 export FLOW_OUT := $(abspath $(FLOW_DIR))
 export SYNTH_DIR := $(abspath $(SYNTH_DIR))
-export NETLIST := $(abspath $(SYNTH_DIR)/cpb.v)
+export NETLIST := $(abspath $(SYNTH_DIR)/$(DESIGN).v)
 export RTL_FILES := $(abspath $(RTL))
 
 .PHONY: all synth floorplan place cts route eco finish signoff early check equiv cases FORCE
 all: finish
 
 # STAMPS
-INPUTS_synth := $(RTL) $(SDC) tools/synthesis.tcl tools/tools.mk
-INPUTS_floorplan := $(STAMPS)/synth.sum flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl
+INPUTS_synth := $(RTL) $(SDC) tools/synthesis.tcl tools/tools.mk $(BLOCK_SETTINGS)
+INPUTS_floorplan := $(STAMPS)/synth.sum $(BLOCK_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl
 INPUTS_place := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan.tcl
 INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock_report.tcl
 INPUTS_route := $(STAMPS)/cts.sum flow/route.tcl
@@ -44,15 +49,15 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
-synth: $(SYNTH_DIR)/cpb.v
-$(SYNTH_DIR)/cpb.v: $(STAMPS)/synth.sum
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/run.json
 	$(SYNTHESIS) > $(SYNTH_DIR)/synthesis.log 2>&1
 
 # LAYOUT
 floorplan: $(FLOW_DIR)/floorplan.odb
-$(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum | $(SYNTH_DIR)/cpb.v
+$(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum | $(NETLIST)
 	@mkdir -p $(FLOW_DIR)
 	$(ROUTER) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1
 
@@ -76,9 +81,8 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum | $(FLOW_DIR)/route.odb
 # Every view comes from the ECO database, which the sign-off judges. Each mode's SDC and each corner's Liberty view
 # is written in a session of its own, so that nothing of another mode or corner leaks into it.
 VIEW_SDC := constraints/cpb_view.sdc
-HANDOFF := $(addprefix $(FLOW_DIR)/,cpb.gds cpb.lef cpb.v cpb_ss.spef cpb_ff.spef cpb_ss.lib cpb_ff.lib \
-    cpb_func.sdc cpb_shift.sdc)
-LAYOUT_VIEWS := $(addprefix $(FLOW_DIR)/,final.def cpb.v cpb.lef cpb_ss.spef cpb_ff.spef)
+HANDOFF := $(addprefix $(FLOW_DIR)/$(DESIGN),.gds .lef .v _ss.spef _ff.spef _ss.lib _ff.lib _func.sdc _shift.sdc)
+LAYOUT_VIEWS := $(FLOW_DIR)/final.def $(addprefix $(FLOW_DIR)/$(DESIGN),.v .lef _ss.spef _ff.spef)
 
 INPUTS_liberty := $(STAMPS)/eco.sum flow/finish.tcl flow/setup.tcl $(VIEW_SDC)
 INPUTS_gds := $(STAMPS)/finish.sum flow/gds_merge.py
@@ -90,28 +94,31 @@ finish: $(HANDOFF)
 $(LAYOUT_VIEWS) &: $(STAMPS)/finish.sum | $(FLOW_DIR)/eco.odb
 	FINISH_STEP=views $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1
 
-$(FLOW_DIR)/cpb_%.sdc: $(STAMPS)/finish.sum | $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/finish.sum | $(FLOW_DIR)/eco.odb
 	FINISH_STEP=sdc SDC_MODE=$* $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/sdc_$*.log 2>&1
 
-$(FLOW_DIR)/cpb_%.lib: $(STAMPS)/liberty.sum | $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/$(DESIGN)_%.lib: $(STAMPS)/liberty.sum | $(FLOW_DIR)/eco.odb
 	FINISH_STEP=timing VIEW_CORNER=$* VIEW_SDC_FILE=$(abspath $(VIEW_SDC)) $(ROUTER) flow/finish.tcl \
 	    > $(FLOW_DIR)/view_$*.log 2>&1
 
-$(FLOW_DIR)/cpb.gds: $(STAMPS)/gds.sum | $(FLOW_DIR)/final.def
+$(FLOW_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum | $(FLOW_DIR)/final.def
 	FINISH_STEP=picture $(PICTURE) flow/finish.tcl > $(FLOW_DIR)/picture.log 2>&1
-	$(GDS_MERGE) flow/gds_merge.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR)
+	$(GDS_MERGE) flow/gds_merge.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ -rd top=$(DESIGN) \
+	    -rd platform=$(PLATFORM_DIR)
 
 # Every port has its arcs in both Liberty views, and the check fails on a view with one arc taken out.
 .PHONY: check-views check-views-fault
-check-views: $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FLOW_DIR)/cpb_ff.lib
-	@$(call check_line,every port with its arcs in both Liberty views,$(CHECKS)/views.txt,python3 tests/check_views.py \
-	    $(SIGNOFF_CONFIG) $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FLOW_DIR)/cpb_ff.lib)
+check-views: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_DIR)/$(DESIGN)_ff.lib
+	@$(call check_line,every port with its arcs in both Liberty views,$(CHECKS)/views.txt,python3 \
+	    tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib \
+	    $(FLOW_DIR)/$(DESIGN)_ff.lib)
 
-check-views-fault: $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FLOW_DIR)/cpb_ff.lib
+check-views-fault: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_DIR)/$(DESIGN)_ff.lib
 	@mkdir -p $(FAULTS)
-	@python3 tests/faulty_view.py $(FLOW_DIR)/cpb_ff.lib $(FAULTS)/cpb_ff.lib rst_reg_n hold_rising
+	@python3 tests/faulty_view.py $(FLOW_DIR)/$(DESIGN)_ff.lib $(FAULTS)/$(DESIGN)_ff.lib rst_reg_n hold_rising
 	@$(call fault_line,hold arcs of rst_reg_n taken out of the FF view,$(FAULTS)/views.txt,rst_reg_n: input without, \
-	    python3 tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/cpb.v $(FLOW_DIR)/cpb_ss.lib $(FAULTS)/cpb_ff.lib)
+	    python3 tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib \
+	    $(FAULTS)/$(DESIGN)_ff.lib)
 
 # CHECKS
 check: $(FLOW_DIR)/place.odb
@@ -121,7 +128,14 @@ early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early
 
 # The sign-off command judges the block, then the project's own checks run on the final layout. Both must pass.
-signoff: finish picture
+# make signoff does so for both blocks, make signoff-block for BLOCK alone.
+.PHONY: signoff-block
+signoff:
+	@status=0; \
+	for block in cpb cpb8; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
+	exit $$status
+
+signoff-block: finish picture
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	CHECK_DEF=$(FLOW_DIR)/final.def $(MAKE) --no-print-directory check || status=1; \
@@ -138,12 +152,13 @@ cases:
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# make test is the project's test command: the model's unit tests, the bench vectors against their generator, the
-# bench, coverage and mutants by the sign-off command, the 8-lane bench run, the flow through global placement with
-# its checks, the early sign-off of the placed design and equivalence of the placed netlist with the RTL.
-.PHONY: test model-test cases-check function bench8
+# make test is the project's test command: the model's unit tests and the bench vectors against their generator,
+# then at each block, side by side: the lock, design, bench, coverage and mutants by the sign-off command, the flow
+# through global placement with its checks, the early sign-off of the placed design and equivalence of the placed
+# netlist with the RTL.
+.PHONY: test model-test cases-check function
 test:
-	tests/run_checks.sh model-test cases-check +function +bench8 place check early equiv project-checks
+	tests/run_checks.sh model-test cases-check -- cpb cpb8
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -155,21 +170,6 @@ cases-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
-# The 8-lane build, the faster speed grade, stays buildable through a short bench run of its own. It runs outside
-# the sign-off's bench, so its figures feed no goal. The bench must not override the block's parameters, because
-# netlists have none, so a configuration sets the lane count of the bench and of the block under it.
-BENCH8 := $(BUILD)/bench8
-BENCH8_FILES = $(BENCH8)/lanes8.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-bench8:
-	@mkdir -p $(BENCH8)
-	@printf '%s\n' 'config cpb_tb_lanes8;' '  design cpb_tb;' '  instance cpb_tb use #(.LANES(8));' \
-	    '  instance cpb_tb.dut use #(.LANES(8));' 'endconfig' > $(BENCH8)/lanes8.sv
-	@$(call BENCH_RUN,tb/cpb_tb.f,$(BENCH8_FILES),cpb_tb_lanes8,+test=lanes8) > $(BENCH8)/lanes8.log 2>&1; status=$$?; \
-	grep -E '^(FIGURE|BENCH) ' $(BENCH8)/lanes8.log; \
-	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(BENCH8)/lanes8.log; then \
-	    echo "8-lane bench run failed, see $(BENCH8)/lanes8.log"; tail -n 12 $(BENCH8)/lanes8.log; exit 1; \
-	fi
-
 # PROJECT CHECKS
 # Checks that the sign-off command does not make, run after it. Each prints one line and keeps its output in
 # build/checks. The layout checks take the final layout once it exists, the placed one before.
@@ -178,7 +178,7 @@ CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 CELL_LIST := $(CHECKS)/cells/cells.f
 LAYOUT_DEF = $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/place.def)
-LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/cpb.v) $(FLOW_DIR)/place.v)
+LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN).v) $(FLOW_DIR)/place.v)
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 
 project-checks:
@@ -202,9 +202,11 @@ $(CELL_LIST): $(wildcard $(CELL_MODELS)/*.v)
 # name, report, command
 check_line = mkdir -p $(CHECKS); if $(3) > $(2) 2>&1; then echo "PASS  $(1)"; \
     else echo "FAIL  $(1) (see $(2))"; tail -n 4 $(2) | sed 's/^/      /'; false; fi
+NETLIST_DEFINES := $(addprefix $(SIM_DEFINE),$(SIM_DEFINES))
 scan_flush_run = test -f $(2) && $(NETLIST_SIMULATOR) $(CELL_LIST) sim/fakeregfile_64x64.v $(1) tests/scan_flush_tb.sv \
-    --top scan_flush_tb +chains=$(2)
-x_check_run = $(NETLIST_SIMULATOR) $(CELL_LIST) sim/fakeregfile_64x64.v $(1) tests/x_check_tb.sv --top x_check_tb
+    --top scan_flush_tb $(NETLIST_DEFINES) +chains=$(2)
+x_check_run = $(NETLIST_SIMULATOR) $(CELL_LIST) sim/fakeregfile_64x64.v $(1) tests/x_check_tb.sv --top x_check_tb \
+    $(NETLIST_DEFINES)
 layout_check_run = test -f $(2) && CHECK_DEF=$(2) openroad -no_init -exit $(1)
 
 scan-flush: $(CELL_LIST)
@@ -212,7 +214,7 @@ scan-flush: $(CELL_LIST)
 
 x-check: $(CELL_LIST)
 	@status=0; \
-	$(call check_line,four-state reset of $(SYNTH_DIR)/cpb.v,$(CHECKS)/x_check_synth.txt,$(call x_check_run,$(SYNTH_DIR)/cpb.v)) || status=1; \
+	$(call check_line,four-state reset of $(NETLIST),$(CHECKS)/x_check_synth.txt,$(call x_check_run,$(NETLIST))) || status=1; \
 	$(call check_line,four-state reset of $(LAYOUT_NETLIST),$(CHECKS)/x_check_layout.txt,$(call x_check_run,$(LAYOUT_NETLIST))) || status=1; \
 	exit $$status
 
@@ -222,11 +224,12 @@ fanout:
 slvt:
 	@$(call check_line,SLVT share within 32% in $(LAYOUT_DEF),$(CHECKS)/slvt.txt,$(call layout_check_run,tests/check_slvt.tcl,$(LAYOUT_DEF)))
 
-# Release 1.1 stitches the scan chains by clock gate, which must bring the hold buffers to 1,500 or fewer.
-MAX_HOLD_BUFFERS := 1500
+# Release 1.1 stitches the scan chains by clock gate, which must keep the hold buffers within the block's bar: a
+# count, or a share of the scan flops.
 hold-buffers:
-	@$(call check_line,at most $(MAX_HOLD_BUFFERS) hold buffers in $(LAYOUT_NETLIST),$(CHECKS)/hold_buffers.txt,python3 tests/count_hold_buffers.py $(LAYOUT_NETLIST) $(MAX_HOLD_BUFFERS))
-	@sed -n '2p' $(CHECKS)/hold_buffers.txt | sed 's/^/      /'
+	@$(call check_line,at most $(MAX_HOLD_BUFFERS) hold buffers in $(LAYOUT_NETLIST),$(CHECKS)/hold_buffers.txt,python3 \
+	    tests/count_hold_buffers.py $(LAYOUT_NETLIST) $(MAX_HOLD_BUFFERS))
+	@sed -n '/^hold buffers/p' $(CHECKS)/hold_buffers.txt | sed 's/^/      /'
 
 # FAULTS
 # Every check above must fail on a copy of its input with one fault in it, and fail for that fault: the report
@@ -242,7 +245,8 @@ check-faults: $(CELL_LIST)
 	@sed '/offset_broadcast.offset_x\[0\]\$$_DFF[A-Z_]* /,/;/ s/\.SI([^)]*)/.SI(1'\''b0)/' $(LAYOUT_NETLIST) > $(FAULTS)/broken_chain.v
 	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/broken_chain.v
 	@awk '$$2 == 2 {$$4 = $$4 - 4} {print}' $(SCAN_CHAINS) > $(FAULTS)/short_record.txt
-	@python3 tests/extra_hold_buffers.py $(LAYOUT_NETLIST) $(FAULTS)/extra_hold_buffers.v $$(($(MAX_HOLD_BUFFERS) + 1))
+	@bar=$$(python3 tests/count_hold_buffers.py --bar $(LAYOUT_NETLIST) $(MAX_HOLD_BUFFERS) | tail -n 1) && \
+	    python3 tests/extra_hold_buffers.py $(LAYOUT_NETLIST) $(FAULTS)/extra_hold_buffers.v $$((bar + 1))
 	@sed 's/(rst_core_n)/(1'\''b1)/' $(LAYOUT_NETLIST) > $(FAULTS)/no_core_reset.v
 	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/no_core_reset.v
 	@for fault in fanout slvt floorplan; do \
@@ -252,7 +256,7 @@ check-faults: $(CELL_LIST)
 	@status=0; \
 	$(call fault_line,scan chain broken at one flop,$(FAULTS)/broken_chain.txt,FAILS: expected length,$(call scan_flush_run,$(FAULTS)/broken_chain.v,$(SCAN_CHAINS))) || status=1; \
 	$(call fault_line,chain record four flops short,$(FAULTS)/short_chain.txt,flushes as length,$(call scan_flush_run,$(LAYOUT_NETLIST),$(FAULTS)/short_record.txt)) || status=1; \
-	$(call fault_line,$$(($(MAX_HOLD_BUFFERS) + 1)) hold buffers added,$(FAULTS)/hold_buffers.txt,hold buffers. more than,python3 tests/count_hold_buffers.py $(FAULTS)/extra_hold_buffers.v $(MAX_HOLD_BUFFERS)) || status=1; \
+	$(call fault_line,hold buffers one past the bar added,$(FAULTS)/hold_buffers.txt,hold buffers. more than,python3 tests/count_hold_buffers.py $(FAULTS)/extra_hold_buffers.v $(MAX_HOLD_BUFFERS)) || status=1; \
 	$(call fault_line,core reset tied off,$(FAULTS)/no_core_reset.txt,out_valid or out_start unknown,$(call x_check_run,$(FAULTS)/no_core_reset.v)) || status=1; \
 	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
@@ -260,12 +264,13 @@ check-faults: $(CELL_LIST)
 	exit $$status
 
 # LAYOUT PICTURE
-# Registers and macros of the final layout coloured by unit; runs/cpb_layout.png is a copy of it.
+# Registers and macros of the final layout coloured by unit; runs/$(DESIGN)_layout.png is a copy of it.
 .PHONY: picture
-picture: $(FLOW_DIR)/cpb_units.png
-$(FLOW_DIR)/cpb_units.png: $(FLOW_DIR)/cpb.gds flow/picture_dump.tcl flow/picture.py
+picture: $(FLOW_DIR)/$(DESIGN)_units.png
+$(FLOW_DIR)/$(DESIGN)_units.png: $(FLOW_DIR)/$(DESIGN).gds flow/picture_dump.tcl flow/picture.py
 	openroad -no_init -exit flow/picture_dump.tcl > $(FLOW_DIR)/picture_dump.log 2>&1
-	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/instances.txt -rd out=$(abspath $@)
+	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/instances.txt -rd top=$(DESIGN) \
+	    -rd out=$(abspath $@)
 
 # BENCH IN THE FOUR-STATE SIMULATOR
 # The sign-off command runs every bench run itself. This runs one of them, make sim TEST=NAME, in four states.

@@ -14,7 +14,7 @@ if {$finish_step eq "picture"} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Instances/*" visible true
-    save_image -width 400 $out/cpb.png
+    save_image -width 400 $out/${design}.png
     gui::hide
     exit
 }
@@ -26,7 +26,7 @@ if {$finish_step eq "sdc"} {
     set ::sdc_mode $::env(SDC_MODE)
     load_stage eco
     set_propagated_clock [all_clocks]
-    write_sdc $out/cpb_$::sdc_mode.sdc
+    write_sdc $out/${design}_$::sdc_mode.sdc
     exit
 }
 
@@ -39,7 +39,7 @@ if {$finish_step eq "timing"} {
     set_propagated_clock [all_clocks]
     extract_parasitics -for_timing -ext_model_file $rules
     set view_corner $::env(VIEW_CORNER)
-    write_timing_model -corner $view_corner -library_name cpb_$view_corner $out/cpb_$view_corner.lib
+    write_timing_model -corner $view_corner -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
     exit
 }
 
@@ -49,20 +49,20 @@ load_stage eco
 set_propagated_clock [all_clocks]
 
 write_def $out/final.def
-write_verilog $out/cpb.v
+write_verilog $out/${design}.v
 
 # The kit has one set of extraction rules, so both corners' SPEF come from one extraction.
 extract_parasitics -ext_model_file $rules
 foreach corner {ss ff} {
-    write_spef $out/cpb_$corner.spef
-    read_spef -corner $corner $out/cpb_$corner.spef
+    write_spef $out/${design}_$corner.spef
+    read_spef -corner $corner $out/${design}_$corner.spef
 }
 
 # ABSTRACT
 # The abstract writer merges the block's M7 shapes, the routing obstructions among them, into one blockage over
 # the die. M7 is written anew: blocked between the reserved tracks, and open on each reserved track and its
 # spacing, so that the top sees the tracks that it may use.
-write_abstract_lef $out/cpb.lef
+write_abstract_lef $out/${design}.lef
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -85,7 +85,7 @@ foreach {left right} $edges {
     }
 }
 
-set file [open $out/cpb.lef]
+set file [open $out/${design}.lef]
 set lines [split [read $file] "\n"]
 close $file
 set written {}
@@ -113,7 +113,7 @@ foreach line $lines {
     if {$in_obstruction && $layer eq "M7" && [regexp {^\s*RECT} $line]} continue
     lappend written $line
 }
-set file [open $out/cpb.lef w]
+set file [open $out/${design}.lef w]
 puts -nonewline $file [join $written "\n"]
 close $file
 puts "finish: M7 of the abstract open on [llength $reserved] reserved tracks, blocked in [llength $m7_rects] strips"

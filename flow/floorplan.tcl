@@ -19,14 +19,12 @@ foreach inst [$block getInsts] {
     set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The outline was fixed at the 4-lane RTL freeze: the frozen netlist's 9,572.7 um2 at 54%, with the die at 1.3:1,
-# gives 432 rows and 2820 sites inside a 1.08 um margin, a die of 154.440 x 118.800 um. The specification derives
-# it.
+# The block's settings give the outline in rows and sites inside a 1.08 um margin. The specification derives it.
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.08
-set rows 432
-set sites 2820
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
@@ -64,7 +62,8 @@ set macro_master [$db findMaster fakeregfile_64x64]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
-set pair_west [expr {$core_lx + round(($core_mid_x + 4.0 - $core_lx) / $site_width) * $site_width}]
+set pair_offset $::env(MACRO_PAIR_OFFSET)
+set pair_west [expr {$core_lx + round(($core_mid_x + $pair_offset - $core_lx) / $site_width) * $site_width}]
 
 foreach name $macros {x_step y orientation} [list \
     0 [expr {$core_uy - $macro_height}] R0 \
@@ -114,13 +113,26 @@ proc bits {name first last} {
     return $result
 }
 
-# Lane k takes rows 2k and 2k + 1, so the west edge below the block controls is cut into four lane bands. A band
-# holds its two rows, and the first and last bands also take the border rows above and below the strip.
+# Lane k takes its rows of the column, so the west edge below the block controls is cut into one band per lane. A
+# band holds the samples of its rows, and the first and last bands also take the border rows above and below the
+# strip. Sample s of a column is row s - 1.
+set lanes $::env(LANES)
+set lane_rows [expr {8 / $lanes}]
 set west_top [expr {$core_uy - 6.0}]
-set band [expr {($west_top - $core_ly) / 4}]
+set band [expr {($west_top - $core_ly) / $lanes}]
 set controls [concat pred_start pred0_valid pred1_valid [bits pred_desc 0 47]]
 place_column $controls M4 0 [expr {$core_uy - 0.5}] [expr {$pin_pitch / 2}]
-foreach lane {0 1 2 3} samples {{0 1 2} {3 4} {5 6} {7 8 9}} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set samples {}
+    for {set row [expr {$lane * $lane_rows}]} {$row < ($lane + 1) * $lane_rows} {incr row} {
+        lappend samples [expr {$row + 1}]
+    }
+    if {$lane == 0} {
+        set samples [linsert $samples 0 0]
+    }
+    if {$lane == $lanes - 1} {
+        lappend samples 9
+    }
     set ports {}
     foreach sample $samples {
         for {set bit [expr {16 * $sample}]} {$bit < 16 * $sample + 16} {incr bit} {
@@ -134,11 +146,12 @@ foreach lane {0 1 2 3} samples {{0 1 2} {3 4} {5 6} {7 8 9}} {
 # Intra samples enter on the west half of the north edge, row 0 first from the west.
 place_row [concat intra_valid [bits intra_data 0 79]] M5 [expr {$core_lx + 4.0}] $die_height $pin_pitch
 
-# Output samples leave east in row order from the north, rows 2k and 2k + 1 in the band of lane k.
-set band [expr {($core_uy - 4.0 - $core_ly) / 4}]
+# Output samples leave east in row order from the north, the rows of lane k in its band.
+set band [expr {($core_uy - 4.0 - $core_ly) / $lanes}]
+set lane_bits [expr {10 * $lane_rows}]
 place_column {out_valid out_start} M4 $die_width [expr {$core_uy - 0.5}] $pin_pitch
-for {set lane 0} {$lane < 4} {incr lane} {
-    set ports [bits out_data [expr {20 * $lane}] [expr {20 * $lane + 19}]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set ports [bits out_data [expr {$lane_bits * $lane}] [expr {$lane_bits * $lane + $lane_bits - 1}]]
     set height [expr {[llength $ports] * $pin_pitch}]
     place_column $ports M4 $die_width [expr {$core_uy - 4.0 - $lane * $band - ($band - $height) / 2}] $pin_pitch
 }

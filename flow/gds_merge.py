@@ -1,6 +1,6 @@
 """Streams the final DEF to GDS with the kit's cell layouts, in KLayout.
 
-Run as: klayout -zz -r flow/gds_merge.py -rd def=DEF -rd out=GDS -rd platform=DIR
+Run as: klayout -zz -r flow/gds_merge.py -rd def=DEF -rd out=GDS -rd top=DESIGN -rd platform=DIR
 """
 import re
 import sys
@@ -8,7 +8,7 @@ import sys
 import pya
 
 kit = platform
-top_name = "cpb"
+top_name = globals()["top"]
 
 # The buffer macro has no layout in the kit. Its cell is left empty, a black box for the decks.
 allowed_empty = re.compile(r"fakeregfile_.*")

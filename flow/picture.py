@@ -1,5 +1,5 @@
 # Draws the registers and macros of the final layout by unit, for the README. Run as
-# klayout -zz -r flow/picture.py -rd instances=FILE -rd out=PNG.
+# klayout -zz -r flow/picture.py -rd instances=FILE -rd top=DESIGN -rd out=PNG.
 import re
 
 import klayout.db as db
@@ -21,10 +21,11 @@ GROUPS = [
 
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("cpb")
+top = layout.create_cell(globals()["top"])
 layers = [layout.layer(index + 1, 0) for index in range(len(GROUPS))]
 outline = layout.layer(100, 0)
-patterns = [re.compile(pattern) for _, pattern, _ in GROUPS]
+# A unit's name may follow the name of the block's instance in a grade's top (u_cpb. in cpb8).
+patterns = [re.compile(r"(?:^|\.)" + pattern) for _, pattern, _ in GROUPS]
 
 with open(instances) as file:
     for line in file:
@@ -37,7 +38,7 @@ with open(instances) as file:
         if "$_" not in name and "delay_buffer.macro" not in name:
             continue
         for layer, pattern in zip(layers, patterns):
-            if pattern.match(name):
+            if pattern.search(name):
                 top.shapes(layer).insert(box)
                 break
 

@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 set out $::env(FLOW_OUT)
+set design $::env(DESIGN)
 set sdc_file $::env(SDC_FILE)
 
 set_thread_count $::env(NUM_THREADS)
@@ -66,7 +67,7 @@ proc load_stage {stage} {
             read_lef $lef
         }
         read_verilog $::env(NETLIST)
-        link_design cpb
+        link_design $::env(DESIGN)
     } else {
         read_db $out/$stage.odb
     }

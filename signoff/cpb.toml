@@ -2,9 +2,9 @@ include = "signoff/cpb.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/cpb.v"
-def = "build/flow/final.def"
-gds = "build/flow/cpb.gds"
+synth = "build/cpb/synth/cpb.v"
+def = "build/cpb/flow/final.def"
+gds = "build/cpb/flow/cpb.gds"
 
 [[mode]]
 name = "func"

@@ -1,3 +1,4 @@
+import json
 import re
 import sys
 import tomllib
@@ -8,11 +9,11 @@ WITHOUT_ARCS = {
 }
 
 
-def read_ports(netlist):
+def read_ports(netlist, top):
     text = open(netlist).read()
-    module = re.search(r"^module\s+cpb\b.*?^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{re.escape(top)}\b.*?^endmodule", text, re.S | re.M)
     if not module:
-        sys.exit(f"check_views: no module cpb in {netlist}")
+        sys.exit(f"check_views: no module {top} in {netlist}")
     ports = {}
     for direction, msb, lsb, names in re.findall(
             r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(0), re.M):
@@ -103,11 +104,11 @@ def collect_pins(groups, pins):
 
 
 # CHECK
-def check_view(path, ports, exempt):
+def check_view(path, top, ports, exempt):
     library = parse_liberty(path)
-    cell = find_cell(library, "cpb")
+    cell = find_cell(library, top)
     if cell is None:
-        return [f"{path}: no cell cpb"], 0
+        return [f"{path}: no cell {top}"], 0
     pins = collect_pins(cell, {})
     clocks = {name for name, (direction, is_clock, arcs) in pins.items() if is_clock}
     faults = []
@@ -153,7 +154,8 @@ def main():
     if len(sys.argv) < 4:
         sys.exit("usage: check_views.py SIGNOFF_CONFIG NETLIST VIEW.lib...")
     config = tomllib.load(open(sys.argv[1], "rb"))
-    ports = read_ports(sys.argv[2])
+    top = json.load(open(config["design"]))["top"]
+    ports = read_ports(sys.argv[2], top)
     exempt = dict(WITHOUT_ARCS)
     for entry in config.get("allow", []):
         if entry.get("what") == "unread_input":
@@ -168,7 +170,7 @@ def main():
         print(f"      no arcs expected for {listed}: {reason}")
     status = 0
     for view in sys.argv[3:]:
-        faults, judged = check_view(view, ports, exempt)
+        faults, judged = check_view(view, top, ports, exempt)
         for fault in faults:
             print(f"  {view}: {fault}")
         if faults:

@@ -2,6 +2,10 @@
 """Count the hold buffers in a netlist of the layout, and where their chains end.
 
 Usage: count_hold_buffers.py NETLIST MAXIMUM
+       count_hold_buffers.py --bar NETLIST MAXIMUM
+
+MAXIMUM is a count, or a share of the netlist's scan flops such as 11%, rounded down. With --bar the script
+prints the count that MAXIMUM stands for and checks nothing.
 
 The router names each buffer that hold repair puts in hold<N>. A chain is a run of hold buffers, each driving
 the next; it ends at the pins that its last buffer drives. The script prints the count, the chains by the kind of
@@ -84,9 +88,13 @@ def end_kind(cell, pin):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    bar_only = arguments[:1] == ["--bar"]
+    if bar_only:
+        arguments = arguments[1:]
+    if len(arguments) != 2 or not re.fullmatch(r"\d+(\.\d+)?%|\d+", arguments[1]):
         sys.exit(__doc__)
-    path, maximum = sys.argv[1], int(sys.argv[2])
+    path, maximum = arguments
     try:
         instances, outputs = read_netlist(path)
     except (OSError, ValueError) as error:
@@ -97,6 +105,20 @@ def main():
     if flops == 0:
         print(f"FAIL  hold buffers: {path} holds no flops, so it is no netlist of the layout")
         return 2
+
+    if maximum.endswith("%"):
+        scan_flops = sum(1 for cell, _ in instances.values() if cell.startswith("SDFH"))
+        if scan_flops == 0:
+            print(f"FAIL  hold buffers: {path} holds no scan flops to take {maximum} of")
+            return 2
+        share = maximum
+        maximum = int(scan_flops * float(maximum[:-1]) / 100)
+        print(f"bar {maximum}: {share} of {scan_flops} scan flops")
+    else:
+        maximum = int(maximum)
+    if bar_only:
+        print(maximum)
+        return 0
 
     holds = {name: pins for name, (cell, pins) in instances.items() if HOLD_NAME.match(name)}
     for name in holds:

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Runs the project's checks, one line each, and ends with the pass and fail counts. A check named with a
-# leading + runs beside the ones after it.
+# Runs the project's checks, one line each, and ends with the pass and fail counts. The checks before -- run first,
+# one after another. Each block named after -- then runs its own checks beside the other blocks: function beside
+# the flow, and the flow's checks in order.
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
@@ -8,33 +9,48 @@ results=build/ci/results
 : > "$results"
 
 run() {
-    local name=$1
+    local block=$1 name=$2
+    local label=$name log=build/ci/$name.log
+    if [ -n "$block" ]; then
+        label="$block $name"
+        log=build/ci/$block-$name.log
+    fi
     local start=$SECONDS
-    if make "$name" > "build/ci/$name.log" 2>&1; then
-        echo "PASS $name ($((SECONDS - start)) s)" >> "$results"
-        echo "PASS $name ($((SECONDS - start)) s)"
+    if make BLOCK="${block:-cpb}" "$name" > "$log" 2>&1; then
+        echo "PASS $label ($((SECONDS - start)) s)" | tee -a "$results"
     else
-        echo "FAIL $name ($((SECONDS - start)) s)" >> "$results"
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-        tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+        echo "FAIL $label ($((SECONDS - start)) s)" >> "$results"
+        echo "FAIL $label ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
     fi
 }
 
-for check in "$@"; do
-    if [[ $check == +* ]]; then
-        run "${check#+}" &
-    else
-        run "$check"
-    fi
+BLOCK_CHECKS=(place check early equiv project-checks)
+
+expected=0
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+    run "" "$1"
+    expected=$((expected + 1))
+    shift
+done
+shift
+
+for block in "$@"; do
+    run "$block" function &
+    (
+        for check in "${BLOCK_CHECKS[@]}"; do
+            run "$block" "$check"
+        done
+    ) &
+    expected=$((expected + 1 + ${#BLOCK_CHECKS[@]}))
 done
 wait
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
-expected=$#
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "run_checks: $((passed + failed)) of $expected checks reported"
     failed=$((failed + expected - passed - failed))
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,9 @@
-// Scan flush of every chain of the cpb netlist in shift mode.
+// Scan flush of every chain of the netlist of cpb, or of cpb8 with CPB8 defined, in shift mode.
+`ifdef CPB8
+`define CHECKED_BLOCK cpb8
+`else
+`define CHECKED_BLOCK cpb
+`endif
 `timescale 1ns/10ps
 
 module scan_flush_tb;
@@ -22,7 +27,7 @@ module scan_flush_tb;
     // Both clocks run together at the shift period, as in the shift mode's constraints.
     always #(PERIOD / 2) clk = ~clk;
 
-    cpb dut (
+    `CHECKED_BLOCK dut (
         .clk_core(clk),
         .rst_core_n(reset_n),
         .clk_reg(clk),

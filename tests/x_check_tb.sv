@@ -1,4 +1,10 @@
-// Four-state start of the cpb netlist: outputs known after reset, data known once qualified.
+// Four-state start of the netlist of cpb, or of cpb8 with CPB8 defined: outputs known after reset, data known
+// once qualified.
+`ifdef CPB8
+`define CHECKED_BLOCK cpb8
+`else
+`define CHECKED_BLOCK cpb
+`endif
 `timescale 1ns/1ps
 
 module x_check_tb;
@@ -7,7 +13,11 @@ module x_check_tb;
     localparam REG_HALF = 2.0;
     localparam ID_VALUE = 32'h43504201;
     localparam COLUMNS = 10;
+`ifdef CPB8
+    localparam SPACING = 1;                 // the 8-lane block takes a column every cycle
+`else
     localparam SPACING = 2;                 // the 4-lane block takes a column every two cycles
+`endif
     localparam OUTPUT_COLUMNS = 8;
     localparam OUTPUT_WAIT = 60;
     localparam ACK_WAIT = 40;
@@ -38,7 +48,7 @@ module x_check_tb;
     always #(CORE_HALF) clk_core = ~clk_core;
     always #(REG_HALF) clk_reg = ~clk_reg;
 
-    cpb dut (
+    `CHECKED_BLOCK dut (
         .clk_core(clk_core),
         .rst_core_n(rst_core_n),
         .clk_reg(clk_reg),
