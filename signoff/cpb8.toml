@@ -130,13 +130,13 @@ reason = "bits 47:25 of the block descriptor are reserved and ignored, as the sp
 # Fixed at the first synthesis of cpb8, as the specification derives it.
 [[goal]]
 figure = "die_width_um"
-min = 0
-max = 0
+min = 171.98
+max = 172.00
 
 [[goal]]
 figure = "die_height_um"
-min = 0
-max = 0
+min = 132.29
+max = 132.31
 
 # POWER
 # At 8 lanes the buffer macros are written and read in every cycle of a strip, so their clock gates save only in
