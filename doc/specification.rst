@@ -5,9 +5,10 @@ The compound prediction blender (cpb) sits between motion-compensated
 interpolation and reconstruction in each pipe of the AV1/AV2 decoder. It takes
 two compound predictions as 16-bit intermediates and an intra prediction,
 refines luma compound blocks by optical flow, blends the predictions with the
-block's weights and sends 10-bit samples to reconstruction. It is one flat hard
-macro in ASAP7, closed at 1.125 GHz (889 ps), and the decoder top instances it
-twice.
+block's weights and sends 10-bit samples to reconstruction. It is a flat hard
+macro in ASAP7, clocked at 1.125 GHz (889 ps). Two grades are built from the
+same RTL, ``cpb`` with 4 lanes and ``cpb8`` with 8 (The 8-lane grade), and the
+decoder top instances one of them twice.
 
 This document fixes every format, rounding, clamp and latency of the unit, and
 its floorplan and clocking. The reference model follows it bit for bit, and the
@@ -381,8 +382,8 @@ With wedge inter-intra, the weights are the wedge weights above.
 Latency and throughput
 ----------------------
 
-The unit never stalls. It is built with ``LANES`` = 4, so each lane takes two
-rows of a column and a column takes two cycles. Both lane counts were
+The unit never stalls. ``cpb`` is built with ``LANES`` = 4, so each lane takes
+two rows of a column and a column takes two cycles. Both lane counts were
 synthesized with the same script and settings (run records, Lane count
 synthesis).
 
@@ -402,15 +403,16 @@ synthesis).
      - 15,628
      - 10,615.5
 
-The estimate is about 50,000 cells, and 4 lanes is nearer to it, so 4 is the
-built value. ``LANES`` = 8 stays a legal value of the RTL. It is the faster
-speed grade and is not laid out. Its short bench run (``make bench8``) stays
-outside the sign-off's bench, so its figures do not count against the block's
-goals.
+The estimate is about 50,000 cells, and 4 lanes is nearer to it, so ``cpb`` is
+built with 4. ``LANES`` = 8 is the faster speed grade, which release 1.2 adds
+as a second hard macro, ``cpb8`` (The 8-lane grade). Each grade is signed off
+with its own configuration and its own bench runs, so the figures of one never
+count against the goals of the other.
 
-A column is sampled at a rising edge ``E`` of ``clk_core``. Each output column
-(interior and not padding) is driven on ``out_data`` from edge ``E + 39``, so
-the receiver samples it at ``E + 40``, whatever the block's mode, size or gaps.
+A column is sampled at a rising edge ``E`` of ``clk_core``. With 4 lanes, each
+output column (interior and not padding) is driven on ``out_data`` from edge
+``E + 39``, so the receiver samples it at ``E + 40``, whatever the block's
+mode, size or gaps.
 This is a column latency of 40 cycles, counted from the cycle in which the
 column is on the input ports to the cycle in which it is on ``out_data``. The
 subblock latency, from the cycle in which a subblock's last column is on the
@@ -500,8 +502,8 @@ that differ are these.
    :header-rows: 1
 
    * - Figure
-     - ``LANES`` = 4 (built)
-     - ``LANES`` = 8 (faster grade)
+     - ``LANES`` = 4 (``cpb``)
+     - ``LANES`` = 8 (``cpb8``)
    * - cycles between the columns of a strip
      - 2
      - 1
@@ -625,6 +627,151 @@ Each row uses 32 bits:
      - ``P_0``
      - ``I[7:0]``
      - ``I[9:8]`` in bits 25:24, zero above
+
+The 8-lane grade
+----------------
+
+The faster grade is built as a second hard macro, ``cpb8``, from the same RTL,
+constraints and flow as ``cpb``. Its top module (``rtl/cpb8.v``) instances
+``cpb`` with ``LANES`` = 8 as ``u_cpb``, passes every port through by name and
+holds nothing else. The two macros differ in name, so that one library can
+hold both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 4-lane grade
+     - 8-lane grade
+   * - top module, LEF macro, GDS top cell, Liberty cell
+     - ``cpb``
+     - ``cpb8``
+   * - ``LANES``
+     - 4
+     - 8
+   * - flow settings
+     - ``flow/blocks/cpb.mk``
+     - ``flow/blocks/cpb8.mk``
+   * - design description
+     - ``design.json``
+     - ``designs/cpb8.json``
+   * - sign-off configuration
+     - ``signoff/cpb.toml``
+     - ``signoff/cpb8.toml``, which includes ``signoff/cpb8.limits.toml``
+       and not the limits of ``cpb``
+
+The ports, clocks (``clk_core`` at 889 ps, ``clk_reg`` at 4 ns), modes
+(``func`` and ``shift``), port budgets, constraints, scan chains and clock
+gates are those of ``cpb``, and so is every limit except the outline and the
+throughput. Every instance of ``cpb8`` lies one level lower, under ``u_cpb``,
+so a name anchored at the top of ``cpb`` must be written again for ``cpb8``.
+The clock crossings of its sign-off configuration are named that way.
+
+The testbench serves both grades. The define ``CPB8`` sets its lane count to 8
+and its device under test to ``cpb8``, and without the define it tests ``cpb``.
+The reference model already covers both lane counts and does not change.
+
+Streams at 8 lanes
+~~~~~~~~~~~~~~~~~~
+
+``cpb8`` takes a column in every cycle. The stream rules of the interface
+description (Blocks, strips and gaps) hold with these differences.
+
+- The columns of a strip come on consecutive cycles. There is no cycle parity
+  and no early column, so STATUS bit 5 is never set.
+- A strip or block may start in the cycle right after the last column before
+  it, so strips and blocks can follow each other back to back without an
+  error.
+- A cycle without a column right after an accepted column of an unfinished
+  strip is a gap inside a strip (STATUS bit 2), found in that cycle. The
+  column before the gap is then its own right neighbour in every row. A column
+  whose subblock's last column comes more than 7 cycles after it leaves with
+  zero offsets (Refined sample). With a subblock's columns at cycles 100 to
+  104 and 106 to 108, the column at 100 takes zero offsets and the others take
+  the subblock's offsets.
+- Gaps between strips and between blocks may have any length.
+- In a steady strip ``out_valid`` is high in consecutive cycles. Back-to-back
+  strips leave it low for two cycles at each strip boundary, those of the
+  right border column of one strip and the left border column of the next,
+  and padding adds its own cycles.
+
+Latency and throughput at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages take the whole column at once, so none of the cycles that the
+half-column sequencing adds is needed. A subblock's last column passes the
+stage budget for ``LANES`` = 8 in 24 cycles. Its first column is on the ports
+7 cycles earlier, so every column leaves 24 + 7 = 31 cycles after it was on the
+ports. A column sampled at edge ``E`` is driven on ``out_data`` from edge
+``E + 30`` and sampled by the receiver at ``E + 31``, in every mode.
+
+A 64 x 64 block is 8 strips of 66 columns, one cycle each, so 528 cycles
+against the 1,056 of ``cpb``. With 64 x 64 luma and 32 x 32 chroma blocks, a
+pipe then carries 8K at 120 frames per second in the same 778 M cycles per
+second. The small-block figures of Throughput hold for ``cpb8`` at 120 frames
+per second. The table in Lanes and speed grades lists these figures beside
+those of ``cpb``.
+
+Outline and floorplan of cpb8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen, so the outline of ``cpb8`` is fixed at its first synthesis
+and derived as that of ``cpb`` (Floorplan). That netlist counts 11,895.4 um2
+with its flops at scan size and the four macros (64,548 cells after
+synthesis, 15,668 of them registers), so the core needs 22,029 um2 at 54%. A
+core 129.9 um high gives that area with the die at 1.3:1, which rounds up to
+482 rows. The die is then 132.300 um high and 171.990 um wide, and the core
+3,145 sites wide.
+
+.. list-table:: Outline (``cpb8``)
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - die
+     - 171.990 um
+     - 132.300 um
+     - 22,754 um2
+   * - core (1.08 um margin, 3,145 sites by 482 rows)
+     - 169.830 um
+     - 130.140 um
+     - 22,102 um2
+
+The starting utilization is 53.8%. The die width and height are goals of the
+sign-off configuration of ``cpb8``.
+
+The floorplan is that of ``cpb`` with one row to each lane.
+
+- Data flows from west to east. The eight lanes are horizontal bands of one
+  row each, lane 0 (row 0) at the north and lane 7 (row 7) at the south.
+- Prediction pins are ordered by row on the west edge, with the ``pred0`` and
+  ``pred1`` samples of one row side by side in the row's own band. The border
+  row above enters in the band of row 0 and the border row below in that of
+  row 7. Output pins are ordered by row on the east edge, the 10 bits of each
+  row in its band.
+- Buffer macro ``k`` still holds rows ``2k`` and ``2k + 1``, now the rows of
+  lanes ``2k`` and ``2k + 1``. Macros 0 and 1 stand back to back on the north
+  edge and macros 2 and 3 on the south edge, the west macro of a pair in R0
+  and the east one in MY, flush with the core edge. The west edge of each pair
+  lies 4 um east of the core's centre line, as in ``cpb``, and the wires that
+  cross a pair on M6 are those of ``cpb``.
+- The five column trees converge on the solver at the centre, and the offsets
+  fan out east through the broadcast registers, one copy for each of the eight
+  lanes. East of the solver come the mask store, then the mask generator, and
+  the blend lanes and output registers at the east edge, in the order of the
+  output pins. No region holds a unit. As in ``cpb``, the timing-driven placer
+  places them from the pins, macros and reserved tracks, and no layout of
+  ``cpb8`` is recorded in the run records yet.
+- Pin sides are those of ``cpb``. Intra pins are on the west half of the north
+  edge, and the register port, scan and reset pins on the south edge, with
+  ``clk_core`` at its middle.
+
+Signals use M1 to M7, and one M7 track in three is kept free over the whole
+block for the decoder top's reference-fetch bus, as in ``cpb``. The power grid
+is that of ``cpb``, with the top straps and block pins on M8 and M9, and
+static IR drop stays within 3% per rail with 2 mW per macro.
 
 Resets
 ------
@@ -771,6 +918,8 @@ wide.
 
 The starting utilization is 53.9%. The 8-lane netlist of the earlier layout
 (11,764 um2) gave 480 rows by 3,132 sites and a die of 171.288 x 131.760 um.
+The outline of ``cpb8`` is derived in the same way from its own first
+synthesis (Outline and floorplan of cpb8).
 
 Data flows from west to east. The four lanes are horizontal bands of two rows
 each, lane 0 (rows 0 and 1) at the north and lane 3 (rows 6 and 7) at the
