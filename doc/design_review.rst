@@ -23,6 +23,12 @@ by one reader, given the requirements, the whole plan and the released
 repository, who hunted faults of all three kinds in the change and found P1
 and P2.
 
+Release 1.2 adds the 8-lane grade, ``cpb8``, as a second hard macro. Its plan
+was read by one reader, given the requirements and the whole plan, who hunted
+faults of all three kinds in the new level. The reader found no fault in the
+8-lane hardware itself, and the four findings D1 to D4 concern how the new
+level is locked, judged and tested.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -211,11 +217,12 @@ and P2.
        column in every run, error runs included. The short bench run of the
        8-lane build stays outside the sign-off's bench. Fixed in the
        specification (Latency and throughput) and the interface description
-       (Output).
+       (Output). Since release 1.2 the 8-lane runs form the bench of
+       ``cpb8``, whose latency goals are its own.
      - the column latency assertion and the latency figure of every bench
        run, over subblocks without an error, the errors, gaps, early_column
-       and parity runs, and the short 8-lane run lanes8 outside the sign-off's
-       bench (``make bench8``)
+       and parity runs, and the latency goals of ``cpb`` and of ``cpb8``,
+       each over its own runs
    * - L3
      - The small-block throughput was understated. The figure of 1.37 G cycles
        per second for frames of 8 x 8 blocks assumed 4 x 4 chroma strips of
@@ -252,7 +259,8 @@ and P2.
        Synthesized with the same script and settings, 4 lanes gave 48,260
        cells and 8 lanes 63,150. ``LANES`` = 8 stays legal as the faster
        grade and is not laid out. Fixed in the specification (Latency and
-       throughput).
+       throughput). Release 1.2 adds the faster grade back as the second
+       hard macro ``cpb8`` (D1 to D4).
      - the Lane count synthesis record in runs/, and the 4-lane layout
    * - W2
      - A chroma difference-weighted block 64 wide or high has no luma block in
@@ -358,6 +366,56 @@ and P2.
        flops reported at SS and FF. Fixed in the specification (Clocking).
      - the clock-tree and ECO reports of the macro pins' arrival, setup at SS
        and hold at FF in the sign-off, clock slew, and the hold-buffer count
+   * - D1
+     - Release 1.1 locked the testbench. The 8-lane level needs a define in
+       it, so the lock check fails at both levels and nothing can land.
+     - high
+     - The testbench leaves the lock for release 1.2, and is to be locked
+       again once the 8-lane bench has landed. The define ``CPB8``, given in
+       the design description of ``cpb8``, selects 8 lanes and ``cpb8`` as the
+       device under test. Without it the bench is that of release 1.1, with
+       the same runs and FIGURE lines. The specification describes the define
+       (The 8-lane grade).
+     - the lock check, the bench check at ``cpb`` and at ``cpb8``, and the
+       FIGURE lines of the 4-lane bench, which must stay at release 1.1's
+       1,056 block cycles and latency of 26
+   * - D2
+     - The plan held ``cpb8`` to every limit of ``cpb``. Taken as an include
+       of the limits of ``cpb``, that brings the die area goal of 18,347 um2
+       into ``cpb8``, whose netlist needs about 22,600 um2 of die at 54%. The
+       goal then fails in every run, and a goal is never relaxed.
+     - high
+     - The limits of ``cpb8`` state every limit in full and do not include
+       those of ``cpb``. They differ from them only in the throughput goal,
+       528 cycles per 64 x 64 block, and in leaving out the die area goal of
+       ``cpb``. The die width and height of ``cpb8``, fixed at its first
+       synthesis, are goals of its sign-off configuration. Fixed in the
+       sign-off limits of ``cpb8``, with the outline derived in the
+       specification (Outline and floorplan of cpb8).
+     - the goals check of ``cpb8``, whose sign-off configuration includes
+       ``signoff/cpb8.limits.toml`` and not the limits of ``cpb``
+   * - D3
+     - A CI of lock, design and bench alone at the new level passes a landing
+       that turns a north macro of ``cpb8`` to R0, or that drops the only
+       8-lane run reaching a branch. The fault shows only in ``make signoff``.
+     - high
+     - CI runs at ``cpb8`` all that it runs at ``cpb``, with the two levels
+       side by side: the lock, design, bench, coverage and mutants checks, the
+       flow through global placement, the floorplan and scan script, the
+       project's own checks, the early sign-off and the equivalence check.
+       Fixed in ``make test``, which CI runs, and ``tests/run_checks.sh``. The
+       time of a CI run at both levels is not recorded yet.
+     - ``make test`` in CI, with a line for each check at ``cpb`` and at
+       ``cpb8``
+   * - D4
+     - A size setting of 126,000 cells, twice the 63,069 of the first 8-lane
+       synthesis, puts the size bar at 189,000, far above the estimate of
+       about 50,000 cells for the unit, which is planned at 8 lanes.
+     - low
+     - ``cpb8`` keeps the size setting of ``cpb``, 100,000 cells, so the size
+       check holds its synthesized netlist to at most 150,000 cells. The first
+       synthesis of ``cpb8`` counted 64,548. Fixed in the sign-off limits.
+     - the size check of ``cpb8``
 
 The readers also recomputed the following and found them sound:
 
@@ -409,3 +467,14 @@ the first cycle after a reset, scan shift with the gates held open by
 ``scan_en``, and the 8-lane value; the latencies of 26 and 40 cycles; and hold
 at scan inputs when both flops are on one leaf. The figures that cover V1 to
 P2 are in the run records' "Release 1.1".
+
+For release 1.2 the reader recomputed the following and found them sound:
+
+- the core of the earlier 8-lane netlist, 21,785 um2 at 54% for its
+  11,764 um2
+- the latencies of 24 and 31 cycles, and 528 cycles per 64 x 64 block
+- the 24.2 mW of macro clock power that the gates cannot save at 8 lanes
+
+The reader also noted that the ``cpb8`` top adds a level above every instance
+name, so a constraint or script anchored at the top of ``cpb`` may match
+nothing in ``cpb8``. The specification (The 8-lane grade) says so.
