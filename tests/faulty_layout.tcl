@@ -13,20 +13,23 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # FANOUT
-# One offset register and one mode copy get 30 more gate inputs each on their output nets.
+# One offset register and one mode copy get 30 more gate inputs each on their output nets. Their names are taken
+# from the top of cpb, after the instance prefix that cpb8 adds.
 if {$::env(FAULT) eq "fanout"} {
     set gate [$db findMaster NAND2xp33_ASAP7_75t_R]
     set added 0
     foreach wanted {{offset_broadcast.offset_x[0]} {mask_generator.chroma_copies_s25[0]}} {
-        set register ""
+        set registers {}
         foreach inst [$block getInsts] {
-            if {[lindex [split [string map {\\ ""} [$inst getName]] $] 0] eq $wanted} {
-                set register $inst
+            set name [lindex [split [string map {\\ ""} [$inst getName]] $] 0]
+            if {$name eq $wanted || [string range $name end-[string length $wanted] end] eq ".$wanted"} {
+                lappend registers $inst
             }
         }
-        if {$register eq ""} {
-            error "faulty_layout: no register $wanted"
+        if {[llength $registers] != 1} {
+            error "faulty_layout: [llength $registers] registers named $wanted"
         }
+        set register [lindex $registers 0]
         set net [[$register findITerm QN] getNet]
         for {set load 0} {$load < 30} {incr load} {
             set inst [odb::dbInst_create $block $gate "extra_load_[incr added]"]
