@@ -1,4 +1,5 @@
-# Holds the placed design to the floorplan and scan targets. Run in openroad; CHECK_DEF names another DEF.
+# Holds the placed design to the floorplan and scan targets. Run in openroad with LANES giving the lane count;
+# CHECK_DEF names another DEF.
 
 set platform $::env(PLATFORM_DIR)
 set lef_files {}
@@ -16,6 +17,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set failures 0
+
+if {![info exists ::env(LANES)] || $::env(LANES) ni {4 8}} {
+    puts "FAIL  lane count: LANES must be 4 or 8"
+    exit 1
+}
+set lanes $::env(LANES)
 
 proc expect {condition message} {
     global failures
@@ -182,6 +189,66 @@ for {set bit 0} {$bit < 80} {incr bit} {
     set previous_y $y
 }
 expect {$order_faults == 0} "output pins in row order ($order_faults faults)"
+
+# LANE BANDS
+# Below the block controls, the west and east edges are cut into one band per lane, lane 0 at the north. A lane's
+# prediction samples enter in its band, the border rows above and below the strip in the first and last bands,
+# and its output rows leave in its band.
+proc band_faults {controls lane_ports} {
+    global core
+    set top [tcl::mathfunc::min {*}[lmap name $controls {lindex [pin_box $name] 1}]]
+    set band [expr {double($top - [$core yMin]) / [llength $lane_ports]}]
+    set outside {}
+    set lane 0
+    foreach ports $lane_ports {
+        set band_top [expr {$top - $lane * $band}]
+        foreach name $ports {
+            lassign [pin_box $name] x0 y0 x1 y1
+            if {$y1 > $band_top || $y0 < $band_top - $band} {
+                lappend outside "$name (lane $lane)"
+            }
+        }
+        incr lane
+    }
+    return $outside
+}
+
+set lane_rows [expr {8 / $lanes}]
+set west_lanes {}
+set east_lanes {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set first_row [expr {$lane * $lane_rows}]
+    set samples {}
+    for {set row $first_row} {$row < $first_row + $lane_rows} {incr row} {
+        lappend samples [expr {$row + 1}]
+    }
+    if {$lane == 0} {
+        set samples [linsert $samples 0 0]
+    }
+    if {$lane == $lanes - 1} {
+        lappend samples 9
+    }
+    set ports {}
+    foreach sample $samples {
+        for {set bit [expr {16 * $sample}]} {$bit < 16 * $sample + 16} {incr bit} {
+            lappend ports "pred0_data\[$bit\]" "pred1_data\[$bit\]"
+        }
+    }
+    lappend west_lanes $ports
+    set ports {}
+    for {set bit [expr {10 * $first_row}]} {$bit < 10 * ($first_row + $lane_rows)} {incr bit} {
+        lappend ports "out_data\[$bit\]"
+    }
+    lappend east_lanes $ports
+}
+set west_controls {pred_start pred0_valid pred1_valid}
+for {set bit 0} {$bit < 48} {incr bit} {
+    lappend west_controls "pred_desc\[$bit\]"
+}
+set outside [band_faults $west_controls $west_lanes]
+expect {[llength $outside] == 0} "prediction pins in one band per lane, $lanes bands ([llength $outside] outside [lrange $outside 0 2])"
+set outside [band_faults {out_valid out_start} $east_lanes]
+expect {[llength $outside] == 0} "output pins in one band per lane, $lanes bands ([llength $outside] outside [lrange $outside 0 2])"
 
 # SCAN CHAINS
 proc clock_port {net} {

@@ -1,6 +1,6 @@
 # Writes a copy of a layout with one fault that check_fanout.tcl, check_slvt.tcl or check_floorplan.tcl must find.
-# Run in openroad with CHECK_DEF naming the layout, FAULT set to fanout, slvt or floorplan and FAULTY_DEF naming the
-# copy.
+# Run in openroad with CHECK_DEF naming the layout, FAULT set to fanout, slvt or floorplan, FAULTY_DEF naming the
+# copy and LANES giving the lane count.
 
 set platform $::env(PLATFORM_DIR)
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
@@ -59,7 +59,8 @@ if {$::env(FAULT) eq "slvt"} {
 }
 
 # FLOORPLAN
-# The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8.
+# The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8. The pins
+# of one lane move out of its band.
 if {$::env(FAULT) eq "floorplan"} {
     set tech [ord::get_db_tech]
     set macro [$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
@@ -83,6 +84,69 @@ if {$::env(FAULT) eq "floorplan"} {
     $encoder addPoint 20000 10000
     $encoder end
     puts "faulty_layout: [$net getName] has a wire on M8"
+
+    # Lane 0's prediction and output pins move three quarters of the way to those of lane 1, out of the lane's
+    # band but still in row order.
+    proc ports {names first last} {
+        set result {}
+        foreach name $names {
+            for {set bit $first} {$bit <= $last} {incr bit} {
+                lappend result "$name\[$bit\]"
+            }
+        }
+        return $result
+    }
+
+    proc pin_span {ports} {
+        global block
+        set low ""
+        set high ""
+        foreach name $ports {
+            foreach pin [[$block findBTerm $name] getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {$low eq "" || [$box yMin] < $low} {
+                        set low [$box yMin]
+                    }
+                    if {$high eq "" || [$box yMax] > $high} {
+                        set high [$box yMax]
+                    }
+                }
+            }
+        }
+        list $low $high
+    }
+
+    proc move_pins {ports dy} {
+        global block
+        foreach name $ports {
+            set bterm [$block findBTerm $name]
+            foreach pin [$bterm getBPins] {
+                set boxes [lmap box [$pin getBoxes] {
+                    list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }]
+                set status [$pin getPlacementStatus]
+                odb::dbBPin_destroy $pin
+                set pin [odb::dbBPin_create $bterm]
+                foreach box $boxes {
+                    lassign $box layer x0 y0 x1 y1
+                    odb::dbBox_create $pin $layer $x0 [expr {$y0 + $dy}] $x1 [expr {$y1 + $dy}]
+                }
+                $pin setPlacementStatus $status
+            }
+        }
+    }
+
+    set lane_rows [expr {8 / $::env(LANES)}]
+    set lane_pins [list \
+        [ports {pred0_data pred1_data} 0 [expr {16 * $lane_rows + 15}]] \
+        [ports {pred0_data pred1_data} [expr {16 * ($lane_rows + 1)}] [expr {16 * (2 * $lane_rows + 1) - 1}]] \
+        [ports out_data 0 [expr {10 * $lane_rows - 1}]] \
+        [ports out_data [expr {10 * $lane_rows}] [expr {20 * $lane_rows - 1}]]]
+    foreach {first next} $lane_pins {
+        set gap [expr {[lindex [pin_span $first] 0] - [lindex [pin_span $next] 1]}]
+        move_pins $first [expr {-round(0.75 * $gap)}]
+        puts "faulty_layout: [llength $first] pins of lane 0 moved [expr {round(0.75 * $gap)}] nm south"
+    }
 }
 
 write_def $::env(FAULTY_DEF)
