@@ -337,7 +337,9 @@ expect {$visited == $scan_flops} "chains hold all $scan_flops scan flops ($visit
 expect {$lockups == 1} "one lockup latch ($lockups)"
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-expect {$longest - $shortest <= 0.02 * $longest} "chain lengths equal within 2% ($lengths)"
+# The flops are shared out as evenly as whole chains allow, so only the last chain may be short, by fewer flops
+# than there are chains.
+expect {$longest - $shortest < [llength $lengths]} "chain lengths within [expr {[llength $lengths] - 1}] flops ($lengths)"
 
 # ROUTING LAYERS AND RESERVED TRACKS
 set m7 [$tech findLayer M7]

@@ -59,8 +59,8 @@ if {$::env(FAULT) eq "slvt"} {
 }
 
 # FLOORPLAN
-# The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8. The pins
-# of one lane move out of its band.
+# The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8. Lane pins
+# and scan chains get a fault each below.
 if {$::env(FAULT) eq "floorplan"} {
     set tech [ord::get_db_tech]
     set macro [$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
@@ -147,6 +147,45 @@ if {$::env(FAULT) eq "floorplan"} {
         move_pins $first [expr {-round(0.75 * $gap)}]
         puts "faulty_layout: [llength $first] pins of lane 0 moved [expr {round(0.75 * $gap)}] nm south"
     }
+
+    # Five flops at the head of chain 7 move to the head of chain 6.
+    proc next_scan_input {net} {
+        set nets [list $net]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SI" && [string match SDFH* $master]} {
+                    return $iterm
+                }
+                if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        error "faulty_layout: no scan input behind [$net getName]"
+    }
+
+    set head [next_scan_input [[$block findBTerm "scan_in\[7\]"] getNet]]
+    set rest $head
+    for {set count 0} {$count < 5} {incr count} {
+        set last [$rest getInst]
+        set rest [next_scan_input [[$last findITerm QN] getNet]]
+    }
+    set other [next_scan_input [[$block findBTerm "scan_in\[6\]"] getNet]]
+    set head_net [$head getNet]
+    set other_net [$other getNet]
+    set last_net [[$last findITerm QN] getNet]
+    $rest disconnect
+    $rest connect $head_net
+    $head disconnect
+    $head connect $other_net
+    $other disconnect
+    $other connect $last_net
+    puts "faulty_layout: five flops moved from the head of chain 7 to the head of chain 6"
 }
 
 write_def $::env(FAULTY_DEF)
