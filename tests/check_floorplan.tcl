@@ -392,6 +392,64 @@ foreach net_name {VDD VSS} {
 }
 expect {$supply_faults == 0} "M7 supply landings keep off the reserved tracks ($supply_faults too near)"
 
+# POWER GRID
+# The top straps of each supply cross the core on M8 and M9, a tenth of the core or less apart, and carry the
+# supply pins. M7 holds only the landings of the via stacks.
+set strap_faults {}
+set pin_faults {}
+set m7_wires 0
+foreach net_name {VDD VSS} {
+    set straps {M8 {} M9 {}}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            set layer_name [$layer getName]
+            if {$layer_name eq "M7"} {
+                incr m7_wires
+            }
+            if {$layer_name ni {M8 M9}} continue
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
+                    dict lappend straps $layer_name [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            } elseif {[$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} {
+                dict lappend straps $layer_name [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    foreach layer_name {M8 M9} {
+        if {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL"} {
+            set low [$core yMin]
+            set high [$core yMax]
+        } else {
+            set low [$core xMin]
+            set high [$core xMax]
+        }
+        set places [lsort -integer [list $low {*}[dict get $straps $layer_name] $high]]
+        set widest 0
+        foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
+            set widest [expr {max($widest, $b - $a)}]
+        }
+        if {$widest > 0.1 * ($high - $low)} {
+            lappend strap_faults [format "%s %s %d straps, %.1f um apart" $net_name $layer_name \
+                [llength [dict get $straps $layer_name]] [um $widest]]
+        }
+    }
+    set pin_layers {}
+    foreach pin [[$block findBTerm $net_name] getBPins] {
+        foreach box [$pin getBoxes] {
+            dict set pin_layers [[$box getTechLayer] getName] 1
+        }
+    }
+    if {[lsort [dict keys $pin_layers]] ne {M8 M9}} {
+        lappend pin_faults "$net_name on [lsort [dict keys $pin_layers]]"
+    }
+}
+expect {[llength $strap_faults] == 0} "VDD and VSS straps cross the core on M8 and M9 [lrange $strap_faults 0 3]"
+expect {[llength $pin_faults] == 0} "supply pins on M8 and M9 [lrange $pin_faults 0 1]"
+expect {$m7_wires == 0} "no supply wire on M7 but via landings ($m7_wires)"
+
 # Signal wires, where routed, stay on M1 to M7: every layer that a wire's path runs on or a via reaches.
 set high {}
 set decoder [odb::dbWireDecoder]

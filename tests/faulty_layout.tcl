@@ -59,8 +59,8 @@ if {$::env(FAULT) eq "slvt"} {
 }
 
 # FLOORPLAN
-# The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8. Lane pins
-# and scan chains get a fault each below.
+# The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8. Lane pins,
+# scan chains and the power grid get a fault each below.
 if {$::env(FAULT) eq "floorplan"} {
     set tech [ord::get_db_tech]
     set macro [$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
@@ -186,6 +186,32 @@ if {$::env(FAULT) eq "floorplan"} {
     $other disconnect
     $other connect $last_net
     puts "faulty_layout: five flops moved from the head of chain 7 to the head of chain 6"
+
+    # The VSS straps on M9 are taken out, and VDD gets a strap and a pin on M7, on a track that is not reserved.
+    set m7 [$tech findLayer M7]
+    set m9 [$tech findLayer M9]
+    set removed 0
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+    puts "faulty_layout: $removed VSS straps on M9 taken out"
+
+    set tracks [[$block findTrackGrid $m7] getGridX]
+    set x [lindex $tracks [expr {3 * ([llength $tracks] / 6) + 1}]]
+    set half [expr {[$m7 getWidth] / 2}]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    odb::dbSBox_create [odb::dbSWire_create [$block findNet VDD] ROUTED] $m7 [expr {$x - $half}] [$core yMin] \
+        [expr {$x + $half}] [$core yMax] STRIPE
+    set pin [odb::dbBPin_create [$block findBTerm VDD]]
+    odb::dbBox_create $pin $m7 [expr {$x - $half}] [expr {[$die yMax] - 1000}] [expr {$x + $half}] [$die yMax]
+    $pin setPlacementStatus FIRM
+    puts "faulty_layout: VDD has a strap and a pin on M7 at x = $x"
 }
 
 write_def $::env(FAULTY_DEF)
