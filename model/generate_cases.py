@@ -1130,23 +1130,6 @@ def check_parity(stream, result):
             raise RuntimeError(f"parity run: {kind} starts only at {sorted(found)}")
 
 
-def run_lanes8(lanes):
-    stream = Stream(15, lanes)
-    rng = stream.rng
-    stream.idle(2)
-    stream.simple(LUMA, 8, 8, AVERAGE)
-    stream.simple(LUMA, 8, 8, DISTANCE, weight=rng.randint(0, 15))
-    stream.simple(LUMA, 16, 16, WEDGE, wedge_index=rng.randint(0, 15), wedge_sign=1)
-    stream.simple(LUMA, 16, 16, DIFFERENCE, mask_type=1)
-    stream.simple(CB, 8, 8, DIFFERENCE, mask_type=1)
-    stream.simple(CR, 8, 8, DIFFERENCE, mask_type=1)
-    stream.simple(LUMA, 16, 16, INTERINTRA, interintra_mode=model.INTERINTRA_SMOOTH)
-    stream.simple(LUMA, 16, 16, INTERINTRA, wedge_interintra=1, wedge_index=rng.randint(0, 15))
-    stream.simple(LUMA, 16, 16, AVERAGE, refine=1)
-    stream.idle(40)
-    return stream
-
-
 def check_errors(stream, result):
     for bit in range(5):
         found = sum(1 for errors in result.errors if errors >> bit & 1)
@@ -1205,12 +1188,6 @@ RUNS = {
     "overshoot": run_overshoot,
     "early_column": run_early_column,
     "parity": run_parity,
-    "lanes8": run_lanes8,
-}
-
-# lane counts of each run, 4 and 8 unless listed
-RUN_LANES = {
-    "lanes8": (8,),
 }
 
 
@@ -1273,7 +1250,7 @@ def write_case(name, stream):
 
 def main(names):
     for name in names or RUNS:
-        for lanes in RUN_LANES.get(name, model.LANE_COUNTS):
+        for lanes in model.LANE_COUNTS:
             stream = RUNS[name](lanes)
             result = write_case(name, stream)
             if name in CHECKS:
