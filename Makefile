@@ -237,9 +237,14 @@ hold-buffers:
 FAULTS := $(CHECKS)/faults
 
 # name, report, finding, command
+# Findings are separated by |, and the report must hold every one.
 fault_line = mkdir -p $(FAULTS); if $(4) > $(2) 2>&1; then echo "FAIL  $(1) not found (see $(2))"; false; \
-    elif grep -q "$(3)" $(2); then echo "PASS  $(1) found"; else echo "FAIL  $(1): the check did not run (see $(2))"; false; fi
+    elif printf '%s\n' "$(3)" | tr '|' '\n' | while read -r finding; do grep -q "$$finding" $(2) || exit 1; done; \
+    then echo "PASS  $(1) found"; else echo "FAIL  $(1): the check did not run or missed a fault (see $(2))"; false; fi
 
+comma := ,
+FLOORPLAN_FINDINGS := FAIL  no signal wire above M7|flush with the north core edge|FAIL  prediction pins in one band|\
+    FAIL  output pins in one band|FAIL  chain lengths|FAIL  VDD and VSS straps|FAIL  supply pins|FAIL  no supply wire on M7
 check-faults: $(CELL_LIST)
 	@mkdir -p $(FAULTS)
 	@sed '/offset_broadcast.offset_x\[0\]\$$_DFF[A-Z_]* /,/;/ s/\.SI([^)]*)/.SI(1'\''b0)/' $(LAYOUT_NETLIST) > $(FAULTS)/broken_chain.v
@@ -260,7 +265,7 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,core reset tied off,$(FAULTS)/no_core_reset.txt,out_valid or out_start unknown,$(call x_check_run,$(FAULTS)/no_core_reset.v)) || status=1; \
 	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
-	$(call fault_line,macro off the core edge and a signal wire on M8,$(FAULTS)/floorplan.txt,FAIL  no signal wire above M7,$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
+	$(call fault_line,floorplan faults (macro off the core edge$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
