@@ -1,8 +1,9 @@
 Runs
 ====
 
-Runs 1 to 10 built the 8-lane block, the faster grade, which is no longer laid out. Its last layout (run 10)
-signed off, and the rows stay as its history. Runs 11 on build the 4-lane block.
+Runs 1 to 10 built the 8-lane block, the faster grade, as the only level. Its last layout (run 10) signed off,
+and the rows stay as its history. Runs 11 to 22 build the 4-lane block ``cpb``, and from run 23 the 8-lane grade
+is laid out again as a block of its own, ``cpb8``, in release 1.2.
 
 Each row is one run of the layout flow from the placed database on. Netlist A was synthesized before the RTL
 timing fixes, B part way through them, C from the RTL with all of them, D after the read data register of the
@@ -316,6 +317,57 @@ buffers are those of the final netlist, counted by ``tests/count_hold_buffers.py
      - 57.2%
      - `Release 1.1`_
 
+Release 1.2
+-----------
+
+Each run here goes from synthesis to the hand-off views through the flow split by block (``make BLOCK=NAME``).
+Netlist J is the RTL of release 1.1, with ``cpb`` as its top (J4) or ``cpb8`` (J8), which instances it at 8
+lanes. The columns are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 22
+     - J4
+     - the flow split into stage scripts and a settings file for each block
+     - hand-off views, each file equal to run 21's
+     - +14.9
+     - +24.3
+     - 0
+     - +10.7
+     - 1,110
+     - 0
+     - 0
+     - 57.2%
+     - `Release 1.2`_
+   * - 23
+     - J8
+     - first layout of cpb8, on the outline fixed from its first synthesis
+     - hand-off views, sign-off (all but the record) and the own checks
+     - +22.3
+     - +11.8
+     - 0
+     - +9.2
+     - 1,043
+     - 0
+     - 0
+     - 56.8%
+     - `Release 1.2`_
+
+.. _Release 1.2: release_1_2.rst
 .. _Release 1.1: release_1_1.rst
 .. _Four lanes: four_lanes.rst
 .. _Sign-off at four lanes: signoff_four_lanes.rst
