@@ -11,8 +11,6 @@ ROUTER = laypnr -exit
 
 # SIMULATION
 SIMULATOR = poppy sim
-# One bench run: $(call BENCH_RUN,FILE LIST,MORE FILES,TOP,PLUSARGS).
-BENCH_RUN = $(SIMULATOR) -f $(1) $(2) --top $(3) --seed 1 $(4)
 # Netlists run in four states on the cells' functions, without their timing, from an option file of cell models.
 NETLIST_SIMULATOR = poppy sim -nospecify --threads 4 -f
 SIM_DEFINE = +define+
