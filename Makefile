@@ -282,4 +282,5 @@ $(FLOW_DIR)/$(DESIGN)_units.png: $(FLOW_DIR)/$(DESIGN).gds flow/picture_dump.tcl
 .PHONY: sim
 TEST ?= workload
 sim:
-	$(SIMULATOR) -f tb/cpb_tb.f $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --top cpb_tb --seed 1 +test=$(TEST)
+	$(SIMULATOR) -f tb/cpb_tb.f $(filter-out rtl/cpb.v,$(TOP_RTL)) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    --top cpb_tb --seed 1 $(NETLIST_DEFINES) +test=$(TEST)
