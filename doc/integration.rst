@@ -3,14 +3,20 @@ Compound prediction blender integration notes
 
 The compound prediction blender (cpb) is one flat ASAP7 hard macro with four
 lanes, closed at 1.125 GHz, and the decoder top places it once in each of its
-two pipes. The two instances share no state. Each has its own streams, its own
+two pipes. Release 1.2 adds a second macro, ``cpb8``, with eight lanes, which
+takes a column in every cycle. It has the ports, clocks, modes, constraints and
+pin edges of ``cpb`` and an outline of its own. The top may place either grade
+in either pipe, and one library can hold both macros, since their names differ.
+The two instances share no state. Each has its own streams, its own
 register port and its own resets, and a reset of one has no effect on the
 other. These notes give what the top needs to place, route, power, time, reset
-and test the macro. The behaviour at the pins is fixed in the interface
+and test the macro. They hold for both grades, and The 8-lane grade gives what
+differs for ``cpb8``. The behaviour at the pins is fixed in the interface
 description and the arithmetic in the specification.
 
-Every layout figure below comes from the sign-off run of release 1.1 (|run-signoff|)
-and its hand-off views. Such figures appear as named slots, and all of them
+Every layout figure of ``cpb`` comes from the sign-off run of release 1.1 (|run-signoff|)
+and its hand-off views, and every one of ``cpb8`` from |run8-signoff| and its
+views. Such figures appear as named slots, and all of them
 are listed together at the end of these notes. Rules and budgets hold whatever
 the run gives.
 
@@ -443,12 +449,77 @@ test enable and are open during shift. ``scan_mode`` bypasses the reset
 synchronizers, so the tester drives the reset of every register directly and
 each reset must meet the widths above.
 
+The 8-lane grade
+----------------
+
+``cpb8`` is ``cpb`` built with eight lanes, under the instance ``u_cpb`` of
+its own top. Everything above holds for it except what this section gives.
+The sign-off passed every check but the record in |run8-signoff|. The record
+had no rows for ``cpb8`` yet, and ``cpb8`` is not signed off.
+
+- The outline is |fig8-die-width| x |fig8-die-height|. The core margin of
+  1.08 um and the grid for the instance's origin are those of ``cpb``.
+- |fig8-m7-free-count| M7 tracks are free over the outline, at the pitch of
+  ``cpb`` from |fig8-m7-free-offset| east of the origin.
+- The supply pins on M8 and M9 have the widths, pitches and first positions
+  of ``cpb``, and their pairs continue across the wider outline.
+- The prediction and output pins keep the order of ``cpb``, in eight bands of
+  one row each instead of four bands of two rows (the specification, Outline
+  and floorplan of cpb8).
+- The port registers lie within |fig8-port-skew| of the mean arrival at SS.
+  None of the port budgets changes.
+- The streams take a column in every cycle, and the column latency is 31
+  cycles. The first output column after a core reset is sampled at
+  ``E3 + 32`` at the earliest. The interface description gives the stream
+  rules where they differ from those at four lanes.
+- A 64x64 block takes 8 x 66 = 528 cycles, and the workload run measured
+  |fig8-block-cycles|. The cycle counts of the table in Throughput halve, so
+  its cycles per second hold for 8K at 120 frames per second.
+- The chains are |fig8-chain-lengths| flops, from chain 0 to chain 7.
+
+.. list-table:: Clock insertion delay of ``cpb8``, from the pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS, latest and earliest
+     - FF, latest and earliest
+   * - ``clk_core``
+     - |fig8-ss-insertion-core|
+     - |fig8-ff-insertion-core|
+   * - ``clk_reg``
+     - |fig8-ss-insertion-reg|
+     - |fig8-ff-insertion-reg|
+
+.. list-table:: Static IR drop of ``cpb8``, 3% per rail
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block, from its M9 pins
+     - Left for the top's grid, to those pins
+   * - VDD
+     - |fig8-ir-vdd|
+     - |fig8-ir-top-vdd|
+   * - VSS
+     - |fig8-ir-vss|
+     - |fig8-ir-top-vss|
+
+Each instance of ``cpb8`` draws |fig8-power| on the workload run at the
+typical corner, |fig8-power-macros| of it in the four buffer macros. The
+macros are written and read in every cycle of a strip at eight lanes, and
+their clock gates save power only in the gaps. Both figures and the drop rest
+on the buffer macro's typical-only model, and they are estimates.
+
 Hand-off views
 --------------
 
-``make`` writes every view from the ECO database that the sign-off judges,
-into ``build/flow``. Each Liberty view and each mode's SDC comes from a
-session of its own, so that nothing of another corner or mode leaks into it.
+``make`` writes every view of ``cpb`` from the ECO database that the sign-off
+judges, into ``build/cpb/flow``, and ``make BLOCK=cpb8`` writes those of
+``cpb8`` into ``build/cpb8/flow``. Each Liberty view and each mode's SDC comes
+from a session of its own, so that nothing of another corner or mode leaks
+into it. The table names the files of ``cpb``. Those of ``cpb8`` carry its name
+instead (``cpb8.gds``, ``cpb8.lef``, ``cpb8_ss.lib``, ``cpb8_ff.lib``,
+``cpb8.v``, ``cpb8_ss.spef``, ``cpb8_ff.spef``, ``cpb8_func.sdc`` and
+``cpb8_shift.sdc``), and each holds and leaves out the same as its counterpart.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +574,7 @@ Figures of the sign-off run
 ---------------------------
 
 The figures above are these, read from the sign-off report and the hand-off
-views of that run. The insertion delays are the rising arcs at a 40 ps slew.
+views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 
 .. |run-signoff| replace:: run 20 of the run records, the release run of commit 837fd3a (tag v1.1), whose figures equal those of run 19
 .. |fig-die-width| replace:: 154.440 um
@@ -529,3 +600,21 @@ views of that run. The insertion delays are the rising arcs at a 40 ps slew.
 .. |fig-power-macros| replace:: 20.0 mW
 .. |fig-block-cycles| replace:: 1,056
 .. |fig-chain-lengths| replace:: 1,703 for chains 0 to 6 and 1,699 for chain 7
+.. |run8-signoff| replace:: run 23 of the run records, the first layout of cpb8 (commit 88cc992)
+.. |fig8-die-width| replace:: 171.990 um
+.. |fig8-die-height| replace:: 132.300 um
+.. |fig8-m7-free-count| replace:: 896
+.. |fig8-m7-free-offset| replace:: 0.016 um
+.. |fig8-port-skew| replace:: 13.9 ps
+.. |fig8-ss-insertion-core| replace:: 210 to 262 ps
+.. |fig8-ff-insertion-core| replace:: 128 to 155 ps
+.. |fig8-ss-insertion-reg| replace:: 281 to 288 ps
+.. |fig8-ff-insertion-reg| replace:: 166 to 170 ps
+.. |fig8-ir-vdd| replace:: 2.24% (15.7 mV)
+.. |fig8-ir-vss| replace:: 2.22% (15.5 mV)
+.. |fig8-ir-top-vdd| replace:: 0.76% (5.3 mV)
+.. |fig8-ir-top-vss| replace:: 0.78% (5.5 mV)
+.. |fig8-power| replace:: 58.6 mW
+.. |fig8-power-macros| replace:: 30.7 mW
+.. |fig8-block-cycles| replace:: 528
+.. |fig8-chain-lengths| replace:: 1,958 for chains 0 to 6 and 1,956 for chain 7
