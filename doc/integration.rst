@@ -561,10 +561,11 @@ instead (``cpb8.gds``, ``cpb8.lef``, ``cpb8_ss.lib``, ``cpb8_ff.lib``,
    * - SDC
      - ``cpb_func.sdc``, ``cpb_shift.sdc``
      - clocks, uncertainty, case analysis, the port budgets referenced to the
-       port registers' clock pins, and the block's crossing exceptions, for
-       timing the block flat from its netlist and SPEF
-     - the derates (5%, and 10% on the buffer macros) and the port drivers,
-       which the top sets itself
+       port registers' clock pins, the block's crossing exceptions, its
+       derates (5%, and 10% on the buffer macros) and its port drivers and
+       loads (BUFx4 and 5 fF), for timing the block flat from its netlist and
+       SPEF. The top replaces the derates, drivers and loads with its own.
+     - nothing that the block's sign-off constraints set
 
 The buffer macro has a typical-only timing and power model. Every figure that
 rests on it is an estimate: the paths into and out of the macros and so the

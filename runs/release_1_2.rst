@@ -26,7 +26,8 @@ So ``cpb`` keeps the layout, figures and record of release 1.1.
 Run 23: first layout of cpb8
 ----------------------------
 
-Synthesis of ``cpb8`` counted 64,548 cells, 15,668 of them registers, and 10,734.7 um2. With the flops at the
+Synthesis of ``cpb8`` counted 64,548 cells with the four macros (64,544 without them, the sign-off's count),
+15,668 of them registers, and 10,734.7 um2. With the flops at the
 size of their scan twins and the four macros the netlist needs 11,895.4 um2, which at 54% and a 1.3:1 die gives
 482 rows of 3,145 sites inside the 1.08 um margin: a die of 171.990 x 132.300 um at 53.8% (commit 302beb5). Run
 10's netlist had needed 11,764 um2 and a die of 171.288 x 131.760 um.
