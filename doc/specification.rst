@@ -762,8 +762,7 @@ The floorplan is that of ``cpb`` with one row to each lane.
   lanes. East of the solver come the mask store, then the mask generator, and
   the blend lanes and output registers at the east edge, in the order of the
   output pins. No region holds a unit. As in ``cpb``, the timing-driven placer
-  places them from the pins, macros and reserved tracks, and no layout of
-  ``cpb8`` is recorded in the run records yet.
+  places them from the pins, macros and reserved tracks.
 - Pin sides are those of ``cpb``. Intra pins are on the west half of the north
   edge, and the register port, scan and reset pins on the south edge, with
   ``clk_core`` at its middle.
