@@ -403,8 +403,9 @@ level is locked, judged and tested.
        side by side: the lock, design, bench, coverage and mutants checks, the
        flow through global placement, the floorplan and scan script, the
        project's own checks, the early sign-off and the equivalence check.
-       Fixed in ``make test``, which CI runs, and ``tests/run_checks.sh``. The
-       time of a CI run at both levels is not recorded yet.
+       Fixed in ``make test``, which CI runs, and ``tests/run_checks.sh``. A
+       run at both levels took 401 s against the aim of about 20 minutes
+       (the run records, Release 1.2).
      - ``make test`` in CI, with a line for each check at ``cpb`` and at
        ``cpb8``
    * - D4

@@ -126,3 +126,31 @@ two stay, within the bar, and no legal stimulus shows them at the ports:
   no chroma block reads, since the chroma blocks follow the luma block that writes it;
 - the reset value of the accumulator's ``start`` inverted. It adds one solve of zeroed sums after reset, whose
   offsets expire within 8 cycles, about 19 cycles before the first column reaches the blend stage.
+
+Continuous integration at both levels
+-------------------------------------
+
+``make test`` now runs each block's checks beside the other's: the lock, design, bench, coverage and mutants
+checks, the flow through global placement with the floorplan and scan script, the early sign-off, equivalence of
+the placed netlist and the own checks. ``.ci/run`` from a clean clone of commit 405963e, with an empty home
+folder and a minimal path, on this machine (15 cores):
+
+::
+
+  PASS model-test (1 s)
+  PASS cases-check (16 s)
+  PASS cpb place (51 s)
+  PASS cpb8 place (57 s)
+  PASS cpb check (16 s)
+  PASS cpb8 check (21 s)
+  PASS cpb function (257 s)
+  PASS cpb early (226 s)
+  PASS cpb8 function (301 s)
+  PASS cpb equiv (22 s)
+  PASS cpb project-checks (8 s)
+  PASS cpb8 early (267 s)
+  PASS cpb8 equiv (29 s)
+  PASS cpb8 project-checks (10 s)
+  14 passed, 0 failed in 401 s
+
+The run took 401 s in all against the aim of about 20 minutes.
