@@ -1,8 +1,9 @@
 Compound prediction blender interface
 =====================================
 
-The compound prediction blender (cpb) is one hard macro, and the decoder top
-places it once in each of its two pipes. Two compound predictions and an intra
+The compound prediction blender comes as two hard macros with the same pins,
+``cpb`` and its 8-lane grade ``cpb8``, and the decoder top places one of them
+in each of its two pipes. Two compound predictions and an intra
 prediction arrive as columns on ``clk_core``, and blended 10-bit columns leave
 on the same clock a fixed number of cycles later. A four-phase register port on
 ``clk_reg`` carries the configuration and the status. The arithmetic behind the
@@ -10,10 +11,10 @@ outputs is fixed in the specification. This note gives what is seen at the
 pins, and it is written so that the testbench and the decoder top can be built
 from it.
 
-The macro is built with ``LANES`` = 4, so it takes a column every two cycles.
-The RTL also accepts ``LANES`` = 8, the faster speed grade, which takes a
-column in every cycle. The pins are the same in both. Where the faster grade
-behaves differently, this note says so.
+``cpb`` is built with ``LANES`` = 4, so it takes a column every two cycles.
+``cpb8`` holds the same block with ``LANES`` = 8, the faster speed grade,
+which takes a column in every cycle. Where the faster grade behaves
+differently, this note says so.
 
 Ports
 -----
@@ -305,7 +306,7 @@ column to the first column of a block that follows at once.
      - Strips
      - Columns per strip
      - Cycles
-     - Cycles, faster grade
+     - Cycles, ``cpb8``
    * - 64 x 64
      - 8
      - 66
