@@ -14,9 +14,10 @@ and test the macro. They hold for both grades, and The 8-lane grade gives what
 differs for ``cpb8``. The behaviour at the pins is fixed in the interface
 description and the arithmetic in the specification.
 
-Every layout figure of ``cpb`` comes from the sign-off run of release 1.1 (|run-signoff|)
-and its hand-off views, and every one of ``cpb8`` from |run8-signoff| and its
-views. Such figures appear as named slots, and all of them
+Every layout figure of ``cpb`` comes from the sign-off run of release 1.1
+(|run-signoff|) and its hand-off views, and every one of ``cpb8`` from
+|run8-signoff| and its views. The release run of 1.2 (run 24) rebuilt both
+blocks to the same final DEF. Such figures appear as named slots, and all of them
 are listed together at the end of these notes. Rules and budgets hold whatever
 the run gives.
 
@@ -454,8 +455,8 @@ The 8-lane grade
 
 ``cpb8`` is ``cpb`` built with eight lanes, under the instance ``u_cpb`` of
 its own top. Everything above holds for it except what this section gives.
-The sign-off passed every check but the record in |run8-signoff|. The record
-had no rows for ``cpb8`` yet, and ``cpb8`` is not signed off.
+``cpb8`` is signed off in the release run of 1.2, on the layout of
+|run8-signoff|.
 
 - The outline is |fig8-die-width| x |fig8-die-height|. The core margin of
   1.08 um and the grid for the instance's origin are those of ``cpb``.
@@ -601,7 +602,7 @@ views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 .. |fig-power-macros| replace:: 20.0 mW
 .. |fig-block-cycles| replace:: 1,056
 .. |fig-chain-lengths| replace:: 1,703 for chains 0 to 6 and 1,699 for chain 7
-.. |run8-signoff| replace:: run 23 of the run records, the first layout of cpb8 (commit 88cc992)
+.. |run8-signoff| replace:: run 23 of the run records, the first layout of cpb8 (commit 88cc992), which run 24 rebuilt byte for byte
 .. |fig8-die-width| replace:: 171.990 um
 .. |fig8-die-height| replace:: 132.300 um
 .. |fig8-m7-free-count| replace:: 896

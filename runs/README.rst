@@ -366,6 +366,19 @@ lanes. The columns are those of release 1.1.
      - 0
      - 56.8%
      - `Release 1.2`_
+   * - 24
+     - J4, J8
+     - none: the release run of commit 8d0d352, both blocks from a clean clone
+     - hand-off views, sign-off (``make signoff``) and release, at both blocks
+     - +14.9, +22.3
+     - +24.3, +11.8
+     - 0
+     - +10.7, +9.2
+     - 1,110, 1,043
+     - 0
+     - 0
+     - 57.2%, 56.8%
+     - `Release 1.2`_
 
 .. _Release 1.2: release_1_2.rst
 .. _Release 1.1: release_1_1.rst
@@ -383,6 +396,8 @@ are in ``signoff_report_eight_lanes.txt``. The 4-lane block's are "Lane count sy
 and "Sign-off at four lanes", with the report lines of its release run in ``signoff_report.txt`` (``make
 signoff``) and ``release_report.txt`` (``--release``). Release 1.1's record is "Release 1.1: gated macro
 clocks and scan chains stitched by clock gate", with the report lines of its release run in
-``signoff_report_1_1.txt`` (``make signoff``) and ``release_report_1_1.txt`` (``--release``). The layout picture,
-``cpb_layout.png``, is the 4-lane block of release 1.1 from run 19, drawn by ``make picture``, which run 20 rebuilt
-the same.
+``signoff_report_1_1.txt`` (``make signoff``) and ``release_report_1_1.txt`` (``--release``). Release 1.2's
+record is "Release 1.2: the 8-lane grade cpb8 beside cpb", with the report lines of its release run for both
+blocks in ``signoff_report_1_2.txt`` and ``release_report_1_2.txt``. The layout pictures are drawn by ``make
+picture``: ``cpb_layout.png`` is the 4-lane block of release 1.1 from run 19, which runs 20 and 24 rebuilt the
+same, and ``cpb8_layout.png`` the 8-lane block from run 23, which run 24 rebuilt the same.

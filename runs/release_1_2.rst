@@ -127,6 +127,18 @@ two stay, within the bar, and no legal stimulus shows them at the ports:
 - the reset value of the accumulator's ``start`` inverted. It adds one solve of zeroed sums after reset, whose
   offsets expire within 8 cycles, about 19 cycles before the first column reaches the blend stage.
 
+Run 24: release
+---------------
+
+Run 24 was ``make signoff`` from a clean clone of commit 8d0d352, with a fresh build folder, at 8 threads. It
+rebuilt both blocks from the RTL. ``cpb``'s final DEF came out equal to release 1.1's byte for byte (MD5
+2b67be9b70e6e3f4949bbea01fcff33f), and ``cpb8``'s equal to run 23's (MD5 d6b2d7f32ef983e5562064938b722d3a). The
+sign-off gave ``SIGNOFF PASS cpb: 29 passed`` and ``SIGNOFF PASS cpb8: 29 passed``, each with its record within
+the 2%, and every own check passed on both layouts. The make took 48 minutes for both blocks. Then ``signoff run signoff/cpb.toml --release`` and
+``signoff run signoff/cpb8.toml --release`` on that build gave ``SIGNOFF PASS cpb: 29 passed`` and ``SIGNOFF PASS
+cpb8: 29 passed`` under the release bars, with the same figures. The
+report lines are in ``signoff_report_1_2.txt`` (``make signoff``) and ``release_report_1_2.txt`` (``--release``).
+
 Continuous integration at both levels
 -------------------------------------
 
