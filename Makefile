@@ -3,8 +3,14 @@
 
 # BLOCK
 # make BLOCK=cpb8 builds the 8-lane grade. Each block has its settings in flow/blocks and its own build folder.
+# make BLOCK=cpb_eco or cpb8_eco builds revision 2 of a grade by the metal-only ECO on that grade's base, with
+# settings in eco/.
 BLOCK ?= cpb
+ifneq ($(filter %_eco,$(BLOCK)),)
+BLOCK_SETTINGS := eco/$(BLOCK).mk
+else
 BLOCK_SETTINGS := flow/blocks/$(BLOCK).mk
+endif
 include $(BLOCK_SETTINGS)
 include tools/tools.mk
 
@@ -15,6 +21,25 @@ STAMPS := $(BUILD)/stamps
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 RTL := $(sort $(TOP_RTL) rtl/cpb.v $(wildcard rtl/cpb_*.v))
+
+# REVISION 2
+# The ECO's RTL and bench changes are patches in eco/, applied to a copy of rtl/ and tb/ in build/revision2. The
+# copy is made again whenever a patch or a frozen file changes.
+REVISION2 := build/revision2
+REVISION2_SOURCES := $(wildcard rtl/*.v) tb/cpb_tb.sv tb/cpb_tb.f eco/rtl.patch eco/tb.patch
+.PHONY: revision2
+revision2: $(REVISION2)/copy.sum
+$(REVISION2)/copy.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REVISION2_SOURCES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	    rm -rf $(@D)/rtl $(@D)/tb && cp -r rtl tb $(@D)/ && \
+	    patch -s -p1 -d $(@D) < eco/rtl.patch && patch -s -p1 -d $(@D) < eco/tb.patch && mv $@.new $@; fi
+
+ifdef BASE_BLOCK
+RTL := $(addprefix $(REVISION2)/,$(RTL))
+$(RTL): $(REVISION2)/copy.sum
+endif
 SDC := constraints/cpb.sdc
 
 export PLATFORM_DIR NUM_THREADS DESIGN LANES CORE_ROWS CORE_SITES MACRO_PAIR_OFFSET
@@ -55,6 +80,29 @@ $(NETLIST): $(STAMPS)/synth.sum
 	rm -f $(SYNTH_DIR)/run.json
 	$(SYNTHESIS) > $(SYNTH_DIR)/synthesis.log 2>&1
 
+ifdef BASE_BLOCK
+# METAL-ONLY ECO
+# Revision 2 starts from the base grade's final database as make builds it, and changes only metal. The patched
+# RTL is synthesized as well, for the equivalence check of the sign-off.
+BASE_BUILD := build/$(BASE_BLOCK)
+INPUTS_eco := $(BASE_BUILD)/stamps/eco.sum $(BLOCK_SETTINGS) eco/metal_eco.tcl $(ECO_TABLE) flow/setup.tcl
+$(STAMPS)/synth.sum: $(REVISION2)/copy.sum
+$(STAMPS)/eco.sum: base
+
+.PHONY: base
+base:
+	@$(MAKE) --no-print-directory BLOCK=$(BASE_BLOCK) eco
+
+eco: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(FLOW_DIR)
+	cp $(BASE_BUILD)/flow/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
+	BASE_FLOW=$(abspath $(BASE_BUILD)/flow) ECO_TABLE=$(abspath $(ECO_TABLE)) $(ROUTER) eco/metal_eco.tcl \
+	    > $(FLOW_DIR)/metal_eco.log 2>&1
+
+finish: $(NETLIST)
+LAYOUT_CHECK_INPUT := $(FLOW_DIR)/final.def
+else
 # LAYOUT
 floorplan: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum | $(NETLIST)
@@ -76,6 +124,9 @@ $(FLOW_DIR)/route.odb: $(STAMPS)/route.sum | $(FLOW_DIR)/cts.odb
 eco: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum | $(FLOW_DIR)/route.odb
 	$(ROUTER) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
+
+LAYOUT_CHECK_INPUT := $(FLOW_DIR)/place.odb
+endif
 
 # HAND-OFF VIEWS
 # Every view comes from the ECO database, which the sign-off judges. Each mode's SDC and each corner's Liberty view
@@ -121,18 +172,18 @@ check-views-fault: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_D
 	    $(FAULTS)/$(DESIGN)_ff.lib)
 
 # CHECKS
-check: $(FLOW_DIR)/place.odb
+check: $(LAYOUT_CHECK_INPUT)
 	openroad -no_init -exit tests/check_floorplan.tcl
 
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early
 
 # The sign-off command judges the block, then the project's own checks run on the final layout. Both must pass.
-# make signoff does so for both blocks, make signoff-block for BLOCK alone.
+# make signoff does so for both grades and for revision 2 of each, make signoff-block for BLOCK alone.
 .PHONY: signoff-block
 signoff:
 	@status=0; \
-	for block in cpb cpb8; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
+	for block in cpb cpb8 cpb_eco cpb8_eco; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
 	exit $$status
 
 signoff-block: finish picture
@@ -167,7 +218,7 @@ cases-check:
 	python3 model/generate_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-function:
+function: $(if $(BASE_BLOCK),revision2)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 # PROJECT CHECKS
