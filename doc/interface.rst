@@ -425,8 +425,8 @@ acknowledged, including the unused ones.
    * - 0x00
      - ID
      - read only
-     - 0x43504201
-     - constant identifier
+     - 0x43504201 (revision 1), 0x43504202 (revision 2)
+     - constant identifier, revision in bits 7:0
    * - 0x01
      - CTRL
      - read and write
@@ -504,7 +504,8 @@ acknowledged, including the unused ones.
    * - ERROR_COUNT
      - 31:0
      - count
-     - adds one in each cycle in which any error is found, wraps at 2^32
+     - adds one in each cycle in which any error is found. Revision 1 wraps at
+       2^32, revision 2 holds at 0xFFFFFFFF.
 
 A STATUS bit is set by its error and cleared only by writing a one to it or by
 a core reset. A write of zero leaves a bit as it is. An accepted ``pred_start``
@@ -513,6 +514,33 @@ an early column, and it counts whether or not its descriptor is bad and whether
 or not it ends an open block early. A gap inside a strip is found once, in its
 first cycle, however long it lasts. A write to a counter loads ``reg_wdata``,
 and counting goes on from there.
+
+Revisions
+~~~~~~~~~
+
+Revision 2 of both hard macros differs from revision 1 in two registers and
+nowhere else. Pins, outline, timing budgets and every other register are the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - ID
+     - reads 0x43504201
+     - reads 0x43504202
+   * - ERROR_COUNT
+     - wraps from 0xFFFFFFFF to zero on the next error cycle
+     - stays at 0xFFFFFFFF on every later error cycle
+
+In revision 2, ERROR_COUNT at 0xFFFFFFFF stays there until it is written or
+the core is reset, so a long run of errors never reads as a few. A write in
+the same cycle as an error still wins, whatever value the counter holds. After
+a write of a value below the maximum, counting resumes from that value and
+stops again at 0xFFFFFFFF. Software reads bits 7:0 of ID to tell the revisions
+apart.
 
 Resets
 ------
