@@ -1,4 +1,4 @@
-# Draws the registers and macros of the final layout by unit, for the README. Run as
+# Draws the registers, macros and spare cells of the final layout by unit, for the README. Run as
 # klayout -zz -r flow/picture.py -rd instances=FILE -rd top=DESIGN -rd out=PNG.
 import re
 
@@ -17,7 +17,14 @@ GROUPS = [
     ("blend lanes and output", r"(blend|output_stage)", "#f28e2b"),
     ("control and register port", r"(block_control|register_port|registers|.*reset_sync|control_)", "#edc948"),
     ("other registers", r".*\$_", "#bab0ac"),
+    ("spare cells", r"spare_", "#3a3aff"),
+    ("spare cells used by the ECO", r"spare_", "#00ff00"),
 ]
+SPARE_FREE = len(GROUPS) - 2
+SPARE_USED = len(GROUPS) - 1
+
+# Spare cells are drawn 0.8 um larger on each side, so that an island shows at this scale.
+SPARE_MARGIN = 0.8
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -29,10 +36,14 @@ patterns = [re.compile(r"(?:^|\.)" + pattern) for _, pattern, _ in GROUPS]
 
 with open(instances) as file:
     for line in file:
-        name, x0, y0, x1, y1 = line.split()
+        name, x0, y0, x1, y1, *state = line.split()
         box = db.DBox(float(x0), float(y0), float(x1), float(y1))
         if name == "die":
             top.shapes(outline).insert(box)
+            continue
+        if state:
+            index = SPARE_USED if state[0] == "used" else SPARE_FREE
+            top.shapes(layers[index]).insert(box.enlarged(SPARE_MARGIN, SPARE_MARGIN))
             continue
         # only registers and macros keep their unit's name after flat synthesis
         if "$_" not in name and "delay_buffer.macro" not in name:
