@@ -61,7 +61,9 @@ foreach corner {ss ff} {
 # ABSTRACT
 # The abstract writer merges the block's M7 shapes, the routing obstructions among them, into one blockage over
 # the die. M7 is written anew: blocked between the reserved tracks, and open on each reserved track and its
-# spacing, so that the top sees the tracks that it may use.
+# spacing, so that the top sees the tracks that it may use. M1 to M6 are blocked over the whole die rather than
+# shape by shape, so that a metal-only ECO leaves the abstract as it was. The pin layers stop 0.1 um short of the
+# edges that hold their pins, as the kit's memory abstracts do, so that the pins stay open to the top's router.
 write_abstract_lef $out/${design}.lef
 
 set block [ord::get_db_block]
@@ -85,6 +87,19 @@ foreach {left right} $edges {
     }
 }
 
+set die_x0 [expr {double([$die xMin]) / $dbu}]
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set die_x1 [expr {double([$die xMax]) / $dbu}]
+set die_y1 [expr {double([$die yMax]) / $dbu}]
+set pin_clearance 0.1
+set whole_layers [dict create \
+    M1 [list $die_x0 $die_y0 $die_x1 $die_y1] \
+    M2 [list $die_x0 $die_y0 $die_x1 $die_y1] \
+    M3 [list $die_x0 $die_y0 $die_x1 $die_y1] \
+    M4 [list [expr {$die_x0 + $pin_clearance}] $die_y0 [expr {$die_x1 - $pin_clearance}] $die_y1] \
+    M5 [list $die_x0 [expr {$die_y0 + $pin_clearance}] $die_x1 [expr {$die_y1 - $pin_clearance}]] \
+    M6 [list $die_x0 $die_y0 $die_x1 $die_y1]]
+
 set file [open $out/${design}.lef]
 set lines [split [read $file] "\n"]
 close $file
@@ -101,6 +116,9 @@ foreach line $lines {
             lappend written {*}$m7_rects
             set m7_written 1
         }
+        if {[dict exists $whole_layers $layer]} {
+            lappend written [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[dict get $whole_layers $layer]]
+        }
         continue
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
         if {!$m7_written} {
@@ -110,12 +128,13 @@ foreach line $lines {
         set in_obstruction 0
         set layer ""
     }
-    if {$in_obstruction && $layer eq "M7" && [regexp {^\s*RECT} $line]} continue
+    if {$in_obstruction && ($layer eq "M7" || [dict exists $whole_layers $layer]) && [regexp {^\s*RECT} $line]} continue
     lappend written $line
 }
 set file [open $out/${design}.lef w]
 puts -nonewline $file [join $written "\n"]
 close $file
 puts "finish: M7 of the abstract open on [llength $reserved] reserved tracks, blocked in [llength $m7_rects] strips"
+puts "finish: [join [dict keys $whole_layers] {, }] of the abstract blocked over the die"
 
 report_stage final
