@@ -171,6 +171,24 @@ check-views-fault: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_D
 	    python3 tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib \
 	    $(FAULTS)/$(DESIGN)_ff.lib)
 
+# A revision made in metal keeps its base's abstract: outline, pins and obstructions, and the check fails on an
+# abstract with one pin moved.
+ifdef BASE_BLOCK
+check-views: check-abstract
+check-views-fault: check-abstract-fault
+endif
+.PHONY: check-abstract check-abstract-fault
+check-abstract: $(FLOW_DIR)/$(DESIGN).lef
+	@$(call check_line,abstract equal to the base's in outline$(comma) pins and obstructions,$(CHECKS)/abstract.txt,python3 \
+	    tests/check_lef_equal.py $(BASE_BUILD)/flow/$(DESIGN).lef $(FLOW_DIR)/$(DESIGN).lef)
+
+check-abstract-fault: $(FLOW_DIR)/$(DESIGN).lef
+	@mkdir -p $(FAULTS)
+	@awk '/^  PIN / && !moved {pin = 1} pin && /^ *RECT/ {$$3 = $$3 + 0.192; $$5 = $$5 + 0.192; moved = 1; pin = 0} {print}' \
+	    $(FLOW_DIR)/$(DESIGN).lef > $(FAULTS)/$(DESIGN).lef
+	@$(call fault_line,one pin of the abstract moved,$(FAULTS)/abstract.txt,FAIL  pins,python3 \
+	    tests/check_lef_equal.py $(BASE_BUILD)/flow/$(DESIGN).lef $(FAULTS)/$(DESIGN).lef)
+
 # CHECKS
 check: $(LAYOUT_CHECK_INPUT)
 	openroad -no_init -exit tests/check_floorplan.tcl
@@ -206,10 +224,11 @@ FORCE:
 # make test is the project's test command: the model's unit tests and the bench vectors against their generator,
 # then at each block, side by side: the lock, design, bench, coverage and mutants by the sign-off command, the flow
 # through global placement with its checks, the early sign-off of the placed design and equivalence of the placed
-# netlist with the RTL.
+# netlist with the RTL. At revision 2 of each grade the lock, design, bench, coverage and mutants run on the
+# patched copy.
 .PHONY: test model-test cases-check function
 test:
-	tests/run_checks.sh model-test cases-check -- cpb cpb8
+	tests/run_checks.sh model-test cases-check -- cpb cpb8 cpb_eco cpb8_eco
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Runs the project's checks, one line each, and ends with the pass and fail counts. The checks before -- run first,
 # one after another. Each block named after -- then runs its own checks beside the other blocks: function beside
-# the flow, and the flow's checks in order.
+# the flow, and the flow's checks in order. A revision 2 block (NAME_eco) runs function alone, on the patched copy.
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
@@ -37,12 +37,16 @@ shift
 
 for block in "$@"; do
     run "$block" function &
+    expected=$((expected + 1))
+    case $block in
+        *_eco) continue ;;
+    esac
     (
         for check in "${BLOCK_CHECKS[@]}"; do
             run "$block" "$check"
         done
     ) &
-    expected=$((expected + 1 + ${#BLOCK_CHECKS[@]}))
+    expected=$((expected + ${#BLOCK_CHECKS[@]}))
 done
 wait
 
