@@ -348,9 +348,17 @@ $(FLOW_DIR)/$(DESIGN)_units.png: $(FLOW_DIR)/$(DESIGN).gds flow/picture_dump.tcl
 	    -rd out=$(abspath $@)
 
 # BENCH IN THE FOUR-STATE SIMULATOR
-# The sign-off command runs every bench run itself. This runs one of them, make sim TEST=NAME, in four states.
+# The sign-off command runs every bench run itself. This runs one of them, make sim TEST=NAME, in four states, on
+# the patched copy at a revision 2 block.
 .PHONY: sim
 TEST ?= workload
-sim:
-	$(SIMULATOR) -f tb/cpb_tb.f $(filter-out rtl/cpb.v,$(TOP_RTL)) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+SIM_LIST := tb/cpb_tb.f
+ifdef BASE_BLOCK
+SIM_LIST := $(REVISION2)/cpb_tb.f
+$(SIM_LIST): $(REVISION2)/copy.sum
+	sed -E 's#^(rtl|tb)/#$(REVISION2)/\1/#' tb/cpb_tb.f > $@
+endif
+
+sim: $(SIM_LIST)
+	$(SIMULATOR) -f $(SIM_LIST) $(filter-out rtl/cpb.v,$(TOP_RTL)) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    --top cpb_tb --seed 1 $(NETLIST_DEFINES) +test=$(TEST)
