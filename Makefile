@@ -43,6 +43,7 @@ endif
 SDC := constraints/cpb.sdc
 
 export PLATFORM_DIR NUM_THREADS DESIGN LANES CORE_ROWS CORE_SITES MACRO_PAIR_OFFSET
+export SPARE_PITCH SPARE_CONTROL_AREA SPARE_CONTROL_PITCH SPARE_COVER
 export SDC_FILE := $(abspath $(SDC))
 export FLOW_OUT := $(abspath $(FLOW_DIR))
 export SYNTH_DIR := $(abspath $(SYNTH_DIR))
@@ -54,7 +55,8 @@ all: finish
 
 # STAMPS
 INPUTS_synth := $(RTL) $(SDC) tools/synthesis.tcl tools/tools.mk $(BLOCK_SETTINGS)
-INPUTS_floorplan := $(STAMPS)/synth.sum $(BLOCK_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl
+INPUTS_floorplan := $(STAMPS)/synth.sum $(BLOCK_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl \
+    flow/spare_cells.tcl
 INPUTS_place := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan.tcl
 INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock_report.tcl
 INPUTS_route := $(STAMPS)/cts.sum flow/route.tcl

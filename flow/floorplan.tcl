@@ -204,5 +204,7 @@ foreach x $reserved {
 }
 puts "floorplan: [llength $reserved] M7 tracks reserved"
 
+source $flow_dir/spare_cells.tcl
+
 save_stage floorplan
 write_def $out/floorplan.def

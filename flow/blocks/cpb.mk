@@ -20,3 +20,14 @@ MAX_HOLD_BUFFERS := 1500
 # SIMULATION
 # Defines for the netlist benches, which select the grade's top.
 SIM_DEFINES :=
+
+# SPARE CELLS
+# Pitches in um, along a row of islands and between rows. The regular grid keeps every point of the standard-cell
+# area within 14 um of an island, and islands are added beside the macros where it does not.
+SPARE_PITCH := 22.0 21.7
+SPARE_COVER := 14.0
+# The flops of the registers, the register port, the reset synchronizers and the block control lie within x 2.9 to
+# 32.1 um over the whole core height in the placement of release 1.2. The area reaches from the west core edge to
+# 35 um, and its grid puts an island within 8.5 um of every point.
+SPARE_CONTROL_AREA := 1.08 1.08 35.0 117.72
+SPARE_CONTROL_PITCH := 14.0 12.4

@@ -22,3 +22,14 @@ MAX_HOLD_BUFFERS := 11%
 # SIMULATION
 # Defines for the netlist benches, which select the grade's top.
 SIM_DEFINES := CPB8
+
+# SPARE CELLS
+# Pitches in um, along a row of islands and between rows. The regular grid keeps every point of the standard-cell
+# area within 14 um of an island, and islands are added beside the macros where it does not.
+SPARE_PITCH := 24.0 20.3
+SPARE_COVER := 14.0
+# The flops of the registers, the register port, the reset synchronizers and the block control lie within x 4.6 to
+# 48.5 um over the whole core height in the placement of release 1.2. The area reaches from the west core edge to
+# 52 um, and its grid puts an island within 8.5 um of every point.
+SPARE_CONTROL_AREA := 1.08 1.08 52.0 131.22
+SPARE_CONTROL_PITCH := 15.0 13.0
