@@ -245,7 +245,7 @@ function: $(if $(BASE_BLOCK),revision2)
 # PROJECT CHECKS
 # Checks that the sign-off command does not make, run after it. Each prints one line and keeps its output in
 # build/checks. The layout checks take the final layout once it exists, the placed one before.
-.PHONY: project-checks scan-flush x-check fanout slvt hold-buffers check-faults
+.PHONY: project-checks scan-flush x-check fanout slvt hold-buffers spares check-faults
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 CELL_LIST := $(CHECKS)/cells/cells.f
@@ -254,7 +254,7 @@ LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN).v) $(FLOW_DIR)/pla
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 
 project-checks:
-	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt hold-buffers
+	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt hold-buffers spares
 
 # The kit models its RVT cells only. The LVT and SLVT cells get copies under their own names, without the
 # primitives that the RVT files define already, so the RVT files come first in the list whatever the paths.
@@ -303,6 +303,11 @@ hold-buffers:
 	    tests/count_hold_buffers.py $(LAYOUT_NETLIST) $(MAX_HOLD_BUFFERS))
 	@sed -n '/^hold buffers/p' $(CHECKS)/hold_buffers.txt | sed 's/^/      /'
 
+# Release 1.3 puts spare-cell islands into the base layout, fixed before placement.
+spares:
+	@$(call check_line,spare-cell islands$(comma) ties$(comma) cover and control area in $(LAYOUT_DEF),$(CHECKS)/spares.txt,$(call layout_check_run,tests/check_spares.tcl,$(LAYOUT_DEF)))
+	@sed -n '/^islands:/p; /^used spare gates:/p' $(CHECKS)/spares.txt | sed 's/^/      /'
+
 # FAULTS
 # Every check above must fail on a copy of its input with one fault in it, and fail for that fault: the report
 # must hold the check's own finding, so that a check that cannot run does not count.
@@ -317,6 +322,7 @@ fault_line = mkdir -p $(FAULTS); if $(4) > $(2) 2>&1; then echo "FAIL  $(1) not 
 comma := ,
 FLOORPLAN_FINDINGS := FAIL  no signal wire above M7|flush with the north core edge|FAIL  prediction pins in one band|\
     FAIL  output pins in one band|FAIL  chain lengths|FAIL  VDD and VSS straps|FAIL  supply pins|FAIL  no supply wire on M7
+SPARES_FINDINGS := FAIL  spare cells all RVT|FAIL  every input of the|FAIL  cover|FAIL  control area
 check-faults: $(CELL_LIST)
 	@mkdir -p $(FAULTS)
 	@sed '/offset_broadcast.offset_x\[0\]\$$_DFF[A-Z_]* /,/;/ s/\.SI([^)]*)/.SI(1'\''b0)/' $(LAYOUT_NETLIST) > $(FAULTS)/broken_chain.v
@@ -326,7 +332,7 @@ check-faults: $(CELL_LIST)
 	    python3 tests/extra_hold_buffers.py $(LAYOUT_NETLIST) $(FAULTS)/extra_hold_buffers.v $$((bar + 1))
 	@sed 's/(rst_core_n)/(1'\''b1)/' $(LAYOUT_NETLIST) > $(FAULTS)/no_core_reset.v
 	@! cmp -s $(LAYOUT_NETLIST) $(FAULTS)/no_core_reset.v
-	@for fault in fanout slvt floorplan; do \
+	@for fault in fanout slvt floorplan spares; do \
 	    CHECK_DEF=$(LAYOUT_DEF) FAULT=$$fault FAULTY_DEF=$(FAULTS)/$$fault.def \
 	        openroad -no_init -exit tests/faulty_layout.tcl > $(FAULTS)/$$fault.log 2>&1 || exit 1; \
 	done
@@ -338,6 +344,7 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
 	$(call fault_line,floorplan faults (macro off the core edge$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
+	$(call fault_line,spare faults (two islands moved onto a third$(comma) a gate made SLVT$(comma) an input off its tie),$(FAULTS)/spares.txt,$(SPARES_FINDINGS),$(call layout_check_run,tests/check_spares.tcl,$(FAULTS)/spares.def)) || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE

@@ -1,6 +1,6 @@
-# Writes a copy of a layout with one fault that check_fanout.tcl, check_slvt.tcl or check_floorplan.tcl must find.
-# Run in openroad with CHECK_DEF naming the layout, FAULT set to fanout, slvt or floorplan, FAULTY_DEF naming the
-# copy and LANES giving the lane count.
+# Writes a copy of a layout with one fault that check_fanout.tcl, check_slvt.tcl, check_floorplan.tcl or
+# check_spares.tcl must find. Run in openroad with CHECK_DEF naming the layout, FAULT set to fanout, slvt, floorplan
+# or spares, FAULTY_DEF naming the copy and LANES giving the lane count.
 
 set platform $::env(PLATFORM_DIR)
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
@@ -212,6 +212,73 @@ if {$::env(FAULT) eq "floorplan"} {
     odb::dbBox_create $pin $m7 [expr {$x - $half}] [expr {[$die yMax] - 1000}] [expr {$x + $half}] [$die yMax]
     $pin setPlacementStatus FIRM
     puts "faulty_layout: VDD has a strap and a pin on M7 at x = $x"
+}
+
+# SPARES
+# Two islands move onto the last island: the one nearest the core's centre, which leaves a gap in the cover, and
+# the one nearest the first register of the block control. One spare gate becomes its SLVT twin, and another
+# loses the tie on its first input.
+if {$::env(FAULT) eq "spares"} {
+    set islands {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_i(\d+)_} [$inst getName] -> island]} {
+            dict lappend islands [scan $island %d] $inst
+        }
+    }
+    proc island_distance {insts x y} {
+        set box [[lindex $insts 0] getBBox]
+        expr {hypot([$box xMin] - $x, [$box yMin] - $y)}
+    }
+    proc nearest_island {islands x y} {
+        set best ""
+        dict for {island insts} $islands {
+            set distance [island_distance $insts $x $y]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $island $distance]
+            }
+        }
+        lindex $best 0
+    }
+
+    set core [$block getCoreArea]
+    set register ""
+    foreach inst [$block getInsts] {
+        if {[regexp {(^|\.)block_control\.} [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            set register $inst
+            break
+        }
+    }
+    lassign [$register getLocation] register_x register_y
+    set last [lindex [lsort -integer [dict keys $islands]] end]
+    lassign [[lindex [dict get $islands $last] 0] getLocation] last_x last_y
+    foreach island [lsort -unique [list \
+        [nearest_island $islands [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]] \
+        [nearest_island $islands $register_x $register_y]]] {
+        foreach inst [dict get $islands $island] {
+            $inst setPlacementStatus PLACED
+            $inst setLocation $last_x $last_y
+            $inst setPlacementStatus FIRM
+        }
+        puts "faulty_layout: island $island moved onto island $last"
+    }
+
+    set gates [lmap inst [dict get $islands $last] {
+        if {[string match TIELO* [[$inst getMaster] getName]]} continue
+        set inst
+    }]
+    set slvt [lindex $gates 0]
+    regsub {_ASAP7_75t_R$} [[$slvt getMaster] getName] _ASAP7_75t_SL twin
+    $slvt swapMaster [$db findMaster $twin]
+    puts "faulty_layout: [$slvt getName] swapped to $twin"
+
+    set open [lindex $gates 1]
+    foreach iterm [$open getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            puts "faulty_layout: [$open getName]/[[$iterm getMTerm] getName] taken off its tie"
+            break
+        }
+    }
 }
 
 write_def $::env(FAULTY_DEF)
