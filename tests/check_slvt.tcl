@@ -11,14 +11,20 @@ read_def $def_file
 set block [ord::get_db_block]
 set limit 32.0
 
-# Taps, fill, decaps and macros are left out of both counts.
+# Taps, fill, decaps and macros are left out of both counts. So are the spare cells, which are all RVT and would
+# lower the share without serving the function.
 set counts {SL 0 L 0 R 0}
 set unplaced 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {![$inst isPlaced]} {
         incr unplaced
         continue
@@ -35,6 +41,7 @@ if {$total == 0 || $unplaced} {
     exit 1
 }
 
+puts "$spares spare cells left out"
 dict for {flavour count} $counts {
     puts [format "%-2s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
