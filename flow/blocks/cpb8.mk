@@ -25,11 +25,13 @@ SIM_DEFINES := CPB8
 
 # SPARE CELLS
 # Pitches in um, along a row of islands and between rows. The regular grid keeps every point of the standard-cell
-# area within 14 um of an island, and islands are added beside the macros where it does not.
+# area within 14 um of an island but along the north edge, which is 14.5 um from its top row, so three islands
+# are added there.
 SPARE_PITCH := 24.0 20.3
 SPARE_COVER := 14.0
 # The flops of the registers, the register port, the reset synchronizers and the block control lie within x 4.6 to
-# 48.5 um over the whole core height in the placement of release 1.2. The area reaches from the west core edge to
-# 52 um, and its grid puts an island within 8.5 um of every point.
-SPARE_CONTROL_AREA := 1.08 1.08 52.0 131.22
+# 48.5 um over the whole core height in the placement of release 1.2. With the islands in, placement moved two
+# block-control copies to x 53.5 and 58.4 um and the core reset synchronizer to x 65 um, so the area reaches from
+# the west core edge to 66 um. Its grid puts an island within 8.6 um of every point.
+SPARE_CONTROL_AREA := 1.08 1.08 66.0 131.22
 SPARE_CONTROL_PITCH := 15.0 13.0
