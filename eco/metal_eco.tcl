@@ -82,7 +82,7 @@ proc inst_center {inst} {
 
 # SPARE CELLS
 # A spare is free while every input sits on the net of an island's tie cell and its output is open. Its island is
-# named by that tie cell.
+# named by that tie cell, less the tie part of the name.
 proc tie_cell {net} {
     if {$net eq "NULL"} {
         return ""
@@ -118,7 +118,7 @@ foreach inst [$block getInsts] {
             if {$tie eq ""} {
                 set free 0
             } else {
-                set island [$tie getName]
+                regsub {_tie[^_]*(_[0-9]+)?$} [$tie getName] "" island
             }
         }
     }
@@ -275,14 +275,21 @@ foreach {inst_name pin_name source} $moved_pins {
 global_route -start_incremental
 set touched {}
 
+# The islands' tie nets are dont-touch, so each net loses the mark for the move and gets it back after.
 proc move_pin {iterm net} {
     global touched
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        dict set touched [$old getName] 1
+        set mark [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $mark
+        dict set touched [$old getName] 1
     }
+    set mark [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $mark
     dict set touched [$net getName] 1
 }
 
