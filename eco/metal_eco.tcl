@@ -335,8 +335,8 @@ dict for {gate spare} $chosen {
 # ROUTING
 # Only the touched nets lose their wires, and the reserved M7 tracks stay blocked by the base's obstructions. The
 # router may still move a neighbour's wire or patch to make way, so every other net's wire is compared with the
-# base after routing, and a moved one is put back as it was. Copies are kept of the wires near the touched nets,
-# where the router works, and a neighbour moved farther away fails the script.
+# base after routing. Copies are kept of the wires near the touched nets, where the router works, and a neighbour
+# moved farther away fails the script.
 proc wire_signature {wire} {
     set signature {}
     for {set index 0} {$index < [$wire length]} {incr index} {
@@ -375,6 +375,25 @@ foreach name [dict keys $touched] {
         [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 }
 
+proc copy_wire {wire} {
+    global block copy_count
+    set holder [odb::dbNet_create $block eco_wire_copy_[incr copy_count]]
+    set copy [odb::dbWire_create $holder]
+    $copy append $wire
+    $copy detach
+    return [list $holder $copy]
+}
+
+proc restore_wire {net entry} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lassign $entry holder copy
+    $copy attach $net
+    odb::dbNet_destroy $holder
+}
+
+set copy_count 0
 set signatures {}
 set copies {}
 foreach net [$block getNets] {
@@ -385,11 +404,7 @@ foreach net [$block getNets] {
     foreach region $regions {
         lassign $region rx1 ry1 rx2 ry2
         if {$x1 <= $rx2 && $x2 >= $rx1 && $y1 <= $ry2 && $y2 >= $ry1} {
-            set holder [odb::dbNet_create $block eco_wire_copy_[dict size $copies]]
-            set copy [odb::dbWire_create $holder]
-            $copy append $wire
-            $copy detach
-            dict set copies [$net getName] [list $holder $copy]
+            dict set copies [$net getName] [copy_wire $wire]
             break
         }
     }
@@ -405,7 +420,10 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 detailed_route -output_drc $out/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# A neighbour that the router moved is put back where that leaves its surroundings clean, and otherwise keeps the
+# router's wire, which the report lists.
 set restored {}
+set kept {}
 set moved {}
 dict for {name signature} $signatures {
     set net [$block findNet $name]
@@ -415,14 +433,26 @@ dict for {name signature} $signatures {
         lappend moved $name
         continue
     }
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set routed [copy_wire $wire]
+    restore_wire $net [dict get $copies $name]
+    dict unset copies $name
+    lassign [box_of [$net getWire]] x1 y1 x2 y2
+    drt::check_drc -box [list [expr {$x1 - $dbu}] [expr {$y1 - $dbu}] [expr {$x2 + $dbu}] [expr {$y2 + $dbu}]] \
+        -output_file $out/eco.neighbour.rpt
+    set check [open $out/eco.neighbour.rpt]
+    set clean [expr {![regexp {violation type} [read $check]]}]
+    close $check
+    file delete $out/eco.neighbour.rpt
+    if {$clean} {
+        odb::dbNet_destroy [lindex $routed 0]
+        lappend restored $name
+    } else {
+        restore_wire $net $routed
+        lappend kept $name
     }
-    [lindex [dict get $copies $name] 1] attach $net
-    lappend restored $name
 }
-dict for {name copy} $copies {
-    odb::dbNet_destroy [lindex $copy 0]
+dict for {name entry} $copies {
+    odb::dbNet_destroy [lindex $entry 0]
 }
 
 # The router's count is of its own wires. The check covers the touched nets' regions again with the restored
@@ -447,10 +477,16 @@ proc read_violations {file_name} {
 
 set router_violations [dict size [read_violations $out/eco.drc.rpt]]
 set violations {}
+set index 0
 foreach region $regions {
-    drt::check_drc -box $region -output_file $out/eco.check.rpt
-    set violations [dict merge $violations [read_violations $out/eco.check.rpt]]
+    drt::check_drc -box $region -output_file $out/eco.check_$index.rpt
+    set violations [dict merge $violations [read_violations $out/eco.check_$index.rpt]]
+    file delete $out/eco.check_$index.rpt
+    incr index
 }
+set check [open $out/eco.check.rpt w]
+puts -nonewline $check [join [dict keys $violations] \n]
+close $check
 set violations [dict size $violations]
 
 # METAL ONLY
@@ -482,6 +518,7 @@ puts $rerouted [join $names \n]
 close $rerouted
 puts $report "nets rerouted [llength $names]: $names"
 puts $report "neighbouring wires moved by the router and put back [llength $restored]: $restored"
+puts $report "neighbouring wires moved by the router and kept, since the base wire would now break a rule [llength $kept]: $kept"
 puts $report "neighbouring wires moved beyond the copied area [llength $moved]: $moved"
 puts $report "router violations $router_violations, after the wires were put back $violations in the touched regions"
 puts $report "cells added, removed, moved or resized $cell_changes"
