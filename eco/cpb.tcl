@@ -1,7 +1,7 @@
 # SATURATION OF ERROR_COUNT
 # The count keeps its value while _052857_ (no error event, no write of the count, not in reset) is high. Its first
-# input, no error event (_015520_), becomes no error event or count at all ones, so that an error at the maximum
-# leaves the count as it is while a write or a reset still goes through. The incrementer's carry chain is too slow
+# input, no error event (_015520_), which nothing else reads, becomes no error event or count at all ones, so that
+# an error at the maximum leaves the count as it is while a write or a reset still goes through. The incrementer's carry chain is too slow
 # to give the all-ones test (its bit-30 end arrives near the clock edge), so the test is a tree of its own: the
 # chain's early end _015491_ (low when count[12:0] are all ones) and the QN of the flops of count[31:13].
 spare_gate count_ones_0_15 NOR4xp* {A {net _015491_} B {pin {registers.error_count[13]$_DFFE_PP_} QN} \
@@ -22,7 +22,7 @@ spare_gate count_ones_0_23_n NAND3xp* {A {gate count_ones_0_15} B {gate count_on
 spare_gate count_ones_24_31_n NAND3xp* {A {gate count_ones_24_26} B {gate count_ones_27_29} C {gate count_ones_30_31}}
 spare_gate count_error INVx* {A {net _015520_}}
 spare_gate count_no_step OAI21xp* {A1 {gate count_ones_0_23_n} A2 {gate count_ones_24_31_n} B {gate count_error}} \
-    {{_052857_ A}}
+    {{net _015520_}}
 
 # IDENTIFIER
 # Bit 0 loses the address-zero term (_015338_) of its read multiplexer. Bit 1 gains it: read_hold[1] loads one on a

@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 }
 
 # TABLE
-# spare_gate NAME MASTER_PATTERN {PIN SOURCE ...} {{INSTANCE PIN} ...} adds a gate with its inputs and the base
-# pins that its output takes over; moved_pin INSTANCE PIN SOURCE moves a base pin. A source is {net NAME},
+# spare_gate NAME MASTER_PATTERN {PIN SOURCE ...} {LOAD ...} adds a gate with its inputs and the base pins that its
+# output takes over, each given as {INSTANCE PIN} or as {net NAME} for all of that net's loads; moved_pin INSTANCE PIN SOURCE moves a base pin. A source is {net NAME},
 # {pin INSTANCE PIN} (the net on that pin), {gate NAME} (the output of another gate) or {tie} (the tie-low net of
 # the nearest island).
 set spare_gates {}
@@ -146,15 +146,36 @@ proc nearest_tie_net {x y} {
 }
 
 # SPARE CHOICE
-# Gates are served in an order where every load is known: a gate that drives only other gates waits for them. The
-# nearest free spare of the wanted master to the centroid of the loads serves each gate.
+# A load {net NAME} stands for every input pin on that net in the base, so that a table can move all readers of a
+# signal without naming cells that the timing repair named. Gates are served in an order where every load is known:
+# a gate that drives only other gates waits for them. The nearest free spare of the wanted master to the centroid of
+# the loads serves each gate.
 set gate_names {}
+set expanded {}
 foreach {gate pattern inputs loads} $spare_gates {
     if {[dict exists $gate_names $gate]} {
         error "metal_eco: gate $gate twice in the table"
     }
-    dict set gate_names $gate [list $pattern $inputs $loads]
+    set pins {}
+    foreach load $loads {
+        if {[lindex $load 0] ne "net"} {
+            lappend pins $load
+            continue
+        }
+        set net [$block findNet [lindex $load 1]]
+        if {$net eq "NULL"} {
+            error "metal_eco: no net [lindex $load 1]"
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    dict set gate_names $gate [list $pattern $inputs $pins]
+    lappend expanded $gate $pattern $inputs $pins
 }
+set spare_gates $expanded
 
 set chosen {}
 set pending [dict keys $gate_names]
@@ -512,9 +533,10 @@ dict for {name entry} $cells_after {
     }
 }
 
+# The list of rerouted nets, for the wiring comparison, also holds the neighbours that kept the router's wire.
 set names [lsort [dict keys $touched]]
 set rerouted [open $out/rerouted_nets.txt w]
-puts $rerouted [join $names \n]
+puts $rerouted [join [lsort [concat $names $kept]] \n]
 close $rerouted
 puts $report "nets rerouted [llength $names]: $names"
 puts $report "neighbouring wires moved by the router and put back [llength $restored]: $restored"
