@@ -23,8 +23,8 @@ GROUPS = [
 SPARE_FREE = len(GROUPS) - 2
 SPARE_USED = len(GROUPS) - 1
 
-# Spare cells are drawn 0.8 um larger on each side, so that an island shows at this scale.
-SPARE_MARGIN = 0.8
+# Spare cells are drawn larger on each side, so that an island shows at this scale and a used spare stands out.
+SPARE_MARGIN = {"free": 0.8, "used": 1.6}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -42,8 +42,9 @@ with open(instances) as file:
             top.shapes(outline).insert(box)
             continue
         if state:
-            index = SPARE_USED if state[0] == "used" else SPARE_FREE
-            top.shapes(layers[index]).insert(box.enlarged(SPARE_MARGIN, SPARE_MARGIN))
+            used = state[0] == "used"
+            margin = SPARE_MARGIN["used" if used else "free"]
+            top.shapes(layers[SPARE_USED if used else SPARE_FREE]).insert(box.enlarged(margin, margin))
             continue
         # only registers and macros keep their unit's name after flat synthesis
         if "$_" not in name and "delay_buffer.macro" not in name:
