@@ -99,7 +99,7 @@ eco: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(FLOW_DIR)
 	cp $(BASE_BUILD)/flow/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
-	BASE_FLOW=$(abspath $(BASE_BUILD)/flow) ECO_TABLE=$(abspath $(ECO_TABLE)) $(ROUTER) eco/metal_eco.tcl \
+	ECO_BASE=$(abspath $(BASE_BUILD)/flow/eco.odb) ECO_TABLE=$(abspath $(ECO_TABLE)) $(ROUTER) eco/metal_eco.tcl \
 	    > $(FLOW_DIR)/metal_eco.log 2>&1
 
 finish: $(NETLIST)
@@ -254,7 +254,7 @@ LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN).v) $(FLOW_DIR)/pla
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 
 project-checks:
-	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt hold-buffers spares
+	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt hold-buffers spares $(if $(BASE_BLOCK),eco-wiring)
 
 # The kit models its RVT cells only. The LVT and SLVT cells get copies under their own names, without the
 # primitives that the RVT files define already, so the RVT files come first in the list whatever the paths.
@@ -308,6 +308,21 @@ spares:
 	@$(call check_line,spare-cell islands$(comma) ties$(comma) cover and control area in $(LAYOUT_DEF),$(CHECKS)/spares.txt,$(call layout_check_run,tests/check_spares.tcl,$(LAYOUT_DEF)))
 	@sed -n '/^islands:/p; /^used spare gates:/p' $(CHECKS)/spares.txt | sed 's/^/      /'
 
+# A revision made in metal differs from its base in the wiring and connections of the nets that the ECO rerouted
+# and of no other net.
+.PHONY: eco-wiring eco-wiring-fault
+eco-wiring:
+	@$(call check_line,only the rerouted nets differ from the base in $(LAYOUT_DEF),$(CHECKS)/wiring.txt,python3 \
+	    tests/compare_wiring.py $(BASE_BUILD)/flow/final.def $(LAYOUT_DEF) $(FLOW_DIR)/rerouted_nets.txt)
+	@sed -n '/^nets with changed wiring/p' $(CHECKS)/wiring.txt | sed 's/^/      /'
+
+eco-wiring-fault:
+	@mkdir -p $(FAULTS)
+	@grep -v '^eco_' $(FLOW_DIR)/rerouted_nets.txt | head -n 1 > $(FAULTS)/left_off.txt
+	@grep -v -x -f $(FAULTS)/left_off.txt $(FLOW_DIR)/rerouted_nets.txt > $(FAULTS)/rerouted_nets.txt
+	@$(call fault_line,a rerouted net left off the expected list,$(FAULTS)/wiring.txt,FAIL unexpected change on net,python3 \
+	    tests/compare_wiring.py $(BASE_BUILD)/flow/final.def $(LAYOUT_DEF) $(FAULTS)/rerouted_nets.txt)
+
 # FAULTS
 # Every check above must fail on a copy of its input with one fault in it, and fail for that fault: the report
 # must hold the check's own finding, so that a check that cannot run does not count.
@@ -345,6 +360,7 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
 	$(call fault_line,floorplan faults (macro off the core edge$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
 	$(call fault_line,spare faults (two islands moved onto a third$(comma) a gate made SLVT$(comma) an input off its tie),$(FAULTS)/spares.txt,$(SPARES_FINDINGS),$(call layout_check_run,tests/check_spares.tcl,$(FAULTS)/spares.def)) || status=1; \
+	$(if $(BASE_BLOCK),$(MAKE) --no-print-directory eco-wiring-fault || status=1;) \
 	exit $$status
 
 # LAYOUT PICTURE
