@@ -29,6 +29,13 @@ faults of all three kinds in the new level. The reader found no fault in the
 8-lane hardware itself, and the four findings D1 to D4 concern how the new
 level is locked, judged and tested.
 
+Release 1.3 puts spare-cell islands into the base layouts of both grades and
+makes revision 2 as a metal-only ECO on them. Its plan was read by one reader,
+given the requirements, the whole plan and the released repository, who
+hunted faults of all three kinds in the change and synthesized the register
+logic alone to see how the counter is built. Two findings held, E1 and E2.
+A third, E3, did not hold and is kept with the reason.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -417,6 +424,44 @@ level is locked, judged and tested.
        check holds its synthesized netlist to at most 150,000 cells. The first
        synthesis of ``cpb8`` counted 64,548. Fixed in the sign-off limits.
      - the size check of ``cpb8``
+   * - E1
+     - Saturation needs more gates than a uniform grid of islands puts near
+       the counter. The count's enable may enter at the root of a long carry
+       chain, and no net may hold the all-ones test of the count alone, so
+       the test takes 12 to 15 new two- and three-input gates. With one
+       NAND3, NAND2 and NOR2 an island and a 15 um cover, three or four
+       islands 20 to 30 um away would be needed.
+     - medium
+     - A denser grid of richer islands over the block control, the register
+       port and the registers, with at least 15 two- and three-input gates
+       and a few four-input gates within 10 um of every register of that
+       logic. The specification sizes the change against each grade's base
+       netlist before the islands are fixed, and derives the rerouted-net
+       goal from that gate list (Spare cells, Revision 2).
+     - the spare-cell check on each base layout, and the frozen, rtl, equiv
+       and timing checks of ``cpb_eco`` and ``cpb8_eco``
+   * - E2
+     - The bench checks that ERROR_COUNT wraps. On the patched RTL it holds
+       at the maximum, so the bench fails for a correct ECO.
+     - low
+     - The bench patch turns the wrap check into the saturation check: loaded
+       just below the maximum, the count reaches 0xFFFFFFFF, holds there over
+       further error cycles, and counts again after a write. It also checks
+       the identifier 0x43504202 at both grades. The patched bench fails on
+       the revision 1 RTL at each of these checks.
+     - the bench check of ``cpb_eco`` and ``cpb8_eco``
+   * - E3
+     - A locked pending row ``*`` would not let a check of the sign-off
+       command stand open, since a key without a colon reads as one of the
+       project's own scripts.
+     - none
+     - Did not hold. Under a locked ``*`` row the project may list keys of
+       the sign-off's checks as well as its own, and without a locked row the
+       same list fails the lock. The row stays.
+     - the lock check on a scratch copy of the project and its lock. With
+       the locked ``*`` row, a pending list of ``cpb:record``,
+       ``cpb:structure:spare_*`` and an own key passed it, and with the row
+       taken out of the lock the same list failed it.
 
 The readers also recomputed the following and found them sound:
 

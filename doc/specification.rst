@@ -991,3 +991,146 @@ delay cell pads a path as far as two or three of the smallest buffers, in
 about the area of one. No other repair may use them. Port registers on all four edges stay
 within 30 ps of the mean clock arrival, which the port budgets are counted
 from.
+
+Spare cells
+-----------
+
+Both grades carry islands of spare gates in their base layouts, so that a
+later change of a few gates can be made in the metal layers alone and the base
+masks kept. The islands are placed and fixed at the floorplan, after the taps,
+the power grid and the M7 blockages, so that placement, the clock tree,
+routing and the timing ECO close around them. Their cells are fixed and
+marked dont-touch, so no repair sizes, buffers or moves them. Every input of a
+spare gate is tied to a tie-low cell of its own island, so that the input can
+move to a design net by a change of metal alone, and every output is left
+open. Spare gates and their tie cells are named ``spare_*``.
+
+The mix serves the usual classes of late change: gating a signal or adding a
+term, inverting, and selecting. Every cell is of the smallest drive and RVT.
+The library has no two-way multiplexer, so an AO22 with the select and its
+inverse stands in for one.
+
+.. list-table:: Island contents
+   :header-rows: 1
+
+   * - Cell
+     - Regular island
+     - Control island
+   * - INVx1
+     - 2
+     - 2
+   * - BUFx2
+     - 1
+     - 1
+   * - NAND2xp5, NOR2xp33
+     - 2 each
+     - 4 and 3
+   * - NAND3xp33, NOR3xp33
+     - 1 and 0
+     - 2 and 1
+   * - AOI21xp5, OAI21xp5
+     - 1 each
+     - 2 each
+   * - XOR2xp5
+     - 1
+     - 1
+   * - AO22x1
+     - 1
+     - 1
+   * - NAND4xp75, NOR4xp75
+     - none
+     - 1 each
+   * - TIELOx1, at most 16 input pins each
+     - 2
+     - 4
+   * - cells, of which two- and three-input gates
+     - 14, 8
+     - 25, 15
+
+There are no spare flops. A flop with a tied clock is an unclocked register to
+the timing checks and an extra register to the equivalence checks. A later
+change that needs new state is therefore an all-layer ECO.
+
+Regular grid
+~~~~~~~~~~~~
+
+Islands sit on a staggered grid, rows ``b`` apart and islands ``a`` apart
+along a row, with every other row shifted by ``a/2``. The point farthest from
+any island is then the centre of the circle through three neighbouring
+islands, at ``R = (b^2 + a^2/4) / (2b)``. R is held to 14 um, which leaves
+1 um of the 15 um cover for the island's own size and its legal place. Grid
+points inside a macro halo move to the nearest free rows, and the floorplan
+adds an island at the farthest sampled point while any point lies more than
+14 um from one.
+
+.. list-table:: Regular grid
+   :header-rows: 1
+
+   * - Item
+     - ``cpb``
+     - ``cpb8``
+   * - pitch a x b
+     - 22.0 x 21.7 um
+     - 24.0 x 20.3 um
+   * - farthest point R
+     - 13.6 um
+     - 13.7 um
+   * - islands outside the control area
+     - 33
+     - 35, and 3 added on the north edge
+   * - cells, share of the placed cells
+     - 462, 0.89%
+     - 532, 0.77%
+
+Control area
+~~~~~~~~~~~~
+
+Late changes land most often in control and register logic, so the grid is
+denser and the islands richer over the block control, the register port, the
+registers and the reset synchronizers. The area is taken from where the
+placement of release 1.2 put the flops of that logic. The registers, the
+register port and the synchronizers sit in the south-west corner, and the
+block control spreads along the whole west edge, so the area is a strip along
+the west edge over the full core height.
+
+Every register of that logic needs at least 15 two- and three-input gates and
+two four-input gates within 10 um. A control island holds 15 and 2 by itself
+and measures about 2.0 x 1.1 um, so its cells lie within about 1.2 um of its
+centre. The control grid keeps every point of the area within 8.6 um of an
+island's centre, so every register of the area sees one whole control island
+within 10 um.
+
+.. list-table:: Control area
+   :header-rows: 1
+
+   * - Item
+     - ``cpb``
+     - ``cpb8``
+   * - area (from the west core edge, full height)
+     - to x = 35.0 um
+     - to x = 66.0 um
+   * - flops of that logic in the release 1.2 layout
+     - x 2.9 to 32.1 um
+     - x 4.6 to 48.5 um
+   * - pitch a x b
+     - 14.0 x 12.4 um
+     - 15.0 x 13.0 um
+   * - farthest point from an island's centre
+     - 8.5 um
+     - 8.6 um
+   * - islands, cells
+     - 30, 750
+     - 55, 1,375
+
+The first ``cpb8`` layout with spare cells placed two block-control copy
+registers and the core reset synchronizer up to 65 um from the west edge,
+outside a first area of 52 um, so the area was widened to 66 um. The
+synchronizers' place is not fixed, and a later change of the base layout may
+move them again. The spare-cell check holds every register of that logic to
+the bar on each layout.
+
+In all, ``cpb`` holds 63 islands and 1,212 spare cells, 2.3% of its placed
+cells, and ``cpb8`` 93 islands and 1,907 cells, 2.7%. The regular grid alone
+is about 1%, as planned, and the control area takes about two thirds of the
+spare cells, since every register of the block control along the west edge
+needs a whole control island within 10 um.
