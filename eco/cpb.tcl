@@ -1,9 +1,10 @@
 # SATURATION OF ERROR_COUNT
 # The count keeps its value while _052857_ (no error event, no write of the count, not in reset) is high. Its first
 # input, no error event (_015520_), which nothing else reads, becomes no error event or count at all ones, so that
-# an error at the maximum leaves the count as it is while a write or a reset still goes through. The incrementer's carry chain is too slow
-# to give the all-ones test (its bit-30 end arrives near the clock edge), so the test is a tree of its own: the
-# chain's early end _015491_ (low when count[12:0] are all ones) and the QN of the flops of count[31:13].
+# an error at the maximum leaves the count as it is while a write or a reset still goes through. The incrementer's
+# carry chain is too slow to give the all-ones test (its bit-30 end arrives near the clock edge), so the test is a
+# tree of its own: the chain's early end _015491_ (low when count[12:0] are all ones) and the QN of the flops of
+# count[31:13].
 spare_gate count_ones_0_15 NOR4xp* {A {net _015491_} B {pin {registers.error_count[13]$_DFFE_PP_} QN} \
     C {pin {registers.error_count[14]$_DFFE_PP_} QN} D {pin {registers.error_count[15]$_DFFE_PP_} QN}}
 spare_gate count_ones_16_19 NOR4xp* {A {pin {registers.error_count[16]$_DFFE_PP_} QN} \

@@ -2,9 +2,9 @@
 # The count keeps its value while no error event (_016824_), no write of the count and not-in-reset are all high,
 # which an AND3 of the timing repair forms, and bit 30 takes no error event straight into its input multiplexer.
 # Every reader of _016824_ is of the count, and each takes no error event or count at all ones instead, so that an
-# error at the maximum leaves the count as it is while a write or a reset still goes through. The incrementer's carry chain is too slow
-# to give the all-ones test, so the test is a tree of its own: the chain's early end _016847_ (low when
-# count[12:0] are all ones) and the QN of the flops of count[31:13].
+# error at the maximum leaves the count as it is while a write or a reset still goes through. The incrementer's
+# carry chain is too slow to give the all-ones test, so the test is a tree of its own: the chain's early end
+# _016847_ (low when count[12:0] are all ones) and the QN of the flops of count[31:13].
 spare_gate count_ones_0_15 NOR4xp* {A {net _016847_} B {pin {u_cpb.registers.error_count[13]$_DFFE_PP_} QN} \
     C {pin {u_cpb.registers.error_count[14]$_DFFE_PP_} QN} D {pin {u_cpb.registers.error_count[15]$_DFFE_PP_} QN}}
 spare_gate count_ones_16_19 NOR4xp* {A {pin {u_cpb.registers.error_count[16]$_DFFE_PP_} QN} \

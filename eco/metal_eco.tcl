@@ -43,9 +43,9 @@ foreach inst [$block getInsts] {
 
 # TABLE
 # spare_gate NAME MASTER_PATTERN {PIN SOURCE ...} {LOAD ...} adds a gate with its inputs and the base pins that its
-# output takes over, each given as {INSTANCE PIN} or as {net NAME} for all of that net's loads; moved_pin INSTANCE PIN SOURCE moves a base pin. A source is {net NAME},
-# {pin INSTANCE PIN} (the net on that pin), {gate NAME} (the output of another gate) or {tie} (the tie-low net of
-# the nearest island).
+# output takes over, each given as {INSTANCE PIN} or as {net NAME} for all of that net's loads; moved_pin INSTANCE
+# PIN SOURCE moves a base pin. A source is {net NAME}, {pin INSTANCE PIN} (the net on that pin), {gate NAME} (the
+# output of another gate) or {tie} (the tie-low net of the nearest island).
 set spare_gates {}
 set moved_pins {}
 
