@@ -149,10 +149,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The specification derives the count from the gates that the change takes.
+# The specification derives the count from the gates that the change takes (Revision 2, Rerouted nets).
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 50
 
 # OUTLINE
 # Fixed at the first synthesis of cpb8, as the specification derives it.

@@ -149,10 +149,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The specification derives the count from the gates that the change takes.
+# The specification derives the count from the gates that the change takes (Revision 2, Rerouted nets).
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 48
 
 # OUTLINE
 # Fixed at RTL freeze, as the specification derives it.
