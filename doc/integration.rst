@@ -510,6 +510,39 @@ macros are written and read in every cycle of a strip at eight lanes, and
 their clock gates save power only in the gaps. Both figures and the drop rest
 on the buffer macro's typical-only model, and they are estimates.
 
+Revision 2
+----------
+
+Revision 2 of both macros is made by a metal-only ECO on the base layouts of
+release 1.3, which hold islands of spare gates. The macro names stay ``cpb``
+and ``cpb8``, and a library holds one revision of each. Software tells the
+revisions apart by bits 7:0 of the ID register, which read 0x01 in revision 1
+and 0x02 in revision 2. In revision 2, ERROR_COUNT holds at 0xFFFFFFFF
+instead of wrapping to zero. The interface description (Revisions) gives both
+behaviours.
+
+For the top, revision 2 is revision 1 with two registers changed.
+
+- The outline, the pins and their order, the obstructions and the supply pins
+  are those of the base, and the abstract of each revision equals its base's
+  (``make check-views`` compares them). A top placed and routed against the
+  base's abstract needs no change.
+- The port budgets, clocks, modes, resets and scan chains do not change, and
+  every cell keeps its place, so the clock insertion delays and the port
+  registers' arrivals are those of the base.
+- The timing views, SPEF and netlist of revision 2 differ from the base's in
+  the few nets of the change. The top takes the views of the revision that it
+  instances.
+
+The views of revision 2 come from the ECO database into
+``build/cpb_eco/flow`` and ``build/cpb8_eco/flow``, under the same file names
+as the base's.
+
+From release 1.3 the abstract blocks M1 to M6 over the whole outline, where
+release 1.2 followed the block's wires shape by shape. M4 and M5 stop 0.1 um
+short of the edges that hold their pins, so that every pin stays open. The top
+routes over the block only on the free M7 tracks and on M8 and M9, as before.
+
 Hand-off views
 --------------
 
@@ -538,8 +571,9 @@ instead (``cpb8.gds``, ``cpb8.lef``, ``cpb8_ss.lib``, ``cpb8_ff.lib``,
    * - LEF
      - ``cpb.lef``
      - outline, pins, VDD and VSS on M8 and M9, obstructions on M1 to M6
-       over the block's wires and on M8 over the core, M7 open on the free
-       tracks only, M9 open between the supply pairs
+       over the whole outline (M4 and M5 stopping 0.1 um short of their pin
+       edges) and on M8 over the core, M7 open on the free tracks only, M9
+       open between the supply pairs
      - the block's wiring
    * - Liberty
      - ``cpb_ss.lib``, ``cpb_ff.lib``
