@@ -1,33 +1,33 @@
 name,figure,value
 cpb,bench_block_cycles,1056
 cpb,bench_latency_cycles,26
-cpb,cell_area_um2,9142.81
+cpb,cell_area_um2,9268.48
 cpb,core_area_um2,17761.9
 cpb,die_area_um2,18347.5
 cpb,excepted_endpoints,292
 cpb,exceptions,11
-cpb,hold_slack_ns,0.010216
+cpb,hold_slack_ns,0.004589
 cpb,latency_spread_cycles,0
 cpb,max_delays_ns,13.778
 cpb,period_ns,0.889
-cpb,power_mw,39.5808
-cpb,setup_slack_ns,0.030992
+cpb,power_mw,40.0715
+cpb,setup_slack_ns,0.025783
 cpb,synth_cells,47829
 cpb,timed_endpoints,56072
-cpb,wire_length_um,273910
+cpb,wire_length_um,271261
 cpb8,bench_block_cycles,528
 cpb8,bench_latency_cycles,24
-cpb8,cell_area_um2,11539
+cpb8,cell_area_um2,11758.1
 cpb8,core_area_um2,22101.7
 cpb8,die_area_um2,22754.3
 cpb8,excepted_endpoints,286
 cpb8,exceptions,11
-cpb8,hold_slack_ns,0.009104
+cpb8,hold_slack_ns,0.011384
 cpb8,latency_spread_cycles,0
 cpb8,max_delays_ns,13.778
 cpb8,period_ns,0.889
-cpb8,power_mw,58.6179
-cpb8,setup_slack_ns,0.01515
+cpb8,power_mw,59.7189
+cpb8,setup_slack_ns,0.032768
 cpb8,synth_cells,64544
 cpb8,timed_endpoints,64245
-cpb8,wire_length_um,349854
+cpb8,wire_length_um,349968
