@@ -104,6 +104,7 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
 
 finish: $(NETLIST)
 LAYOUT_CHECK_INPUT := $(FLOW_DIR)/final.def
+export PLACE_DEF := $(abspath $(BASE_BUILD)/flow/place.def)
 else
 # LAYOUT
 floorplan: $(FLOW_DIR)/floorplan.odb
