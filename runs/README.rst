@@ -380,6 +380,136 @@ lanes. The columns are those of release 1.1.
      - 57.2%, 56.8%
      - `Release 1.2`_
 
+Release 1.3
+-----------
+
+Runs 25 to 27 go from synthesis to the hand-off views with the spare-cell islands in the floorplan. Runs 28 to 32
+are the metal-only ECO of revision 2 on those bases. The ECO's figures are the ECO script's own, at SS for setup
+and at FF for hold, extracted after routing, and the hold buffers and utilization are the base's, which the ECO
+keeps. The columns are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 25
+     - J4
+     - spare-cell islands in the floorplan (63 islands, 1,212 cells)
+     - hand-off views, sign-off with ``--record`` and the own checks
+     - +14.1
+     - +21.6
+     - 0
+     - +8.5
+     - 748
+     - 0
+     - 0
+     - 57.9%
+     - `Release 1.3`_
+   * - 26
+     - J8
+     - spare-cell islands with a control area 52 um wide
+     - hand-off views; the spare-cell check found three control registers short
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - `Release 1.3`_
+   * - 27
+     - J8
+     - control area widened to 66 um (93 islands, 1,907 cells)
+     - hand-off views, sign-off with ``--record`` and the own checks
+     - +8.1
+     - +21.4
+     - 0
+     - +11.4
+     - 1,357
+     - 0
+     - 0
+     - 57.8%
+     - `Release 1.3`_
+   * - 28
+     - scratch
+     - ECO routing method, on a scratch layout with spare cells placed by hand
+     - ECO route; the router moved an untouched net's patch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `Release 1.3`_
+   * - 29
+     - J4, ECO
+     - first table: all-ones test on the carry chain's end
+     - ECO route; setup missed at SS
+     - -
+     - -151.5
+     - not kept
+     - not kept
+     - 748
+     - -
+     - 0
+     - 57.9%
+     - `Release 1.3`_
+   * - 30
+     - J4, ECO
+     - table as released (12 spare gates)
+     - ECO, hand-off views, sign-off of ``cpb_eco`` with ``--record`` and the own checks
+     - -
+     - +21.6
+     - 0
+     - +4.7
+     - 748
+     - -
+     - 0
+     - 57.9%
+     - `Release 1.3`_
+   * - 31
+     - J8, ECO
+     - first table, one reader of the hold term left out
+     - ECO; random-vector simulation against the patched RTL failed
+     - -
+     - not kept
+     - not kept
+     - not kept
+     - 1,357
+     - -
+     - 0
+     - 57.8%
+     - `Release 1.3`_
+   * - 32
+     - J8, ECO
+     - table as released (13 spare gates)
+     - ECO, hand-off views, sign-off of ``cpb8_eco`` with ``--record`` and the own checks
+     - -
+     - +21.4
+     - 0
+     - +11.4
+     - 1,357
+     - -
+     - 0
+     - 57.8%
+     - `Release 1.3`_
+
+.. _Release 1.3: release_1_3.rst
 .. _Release 1.2: release_1_2.rst
 .. _Release 1.1: release_1_1.rst
 .. _Four lanes: four_lanes.rst
