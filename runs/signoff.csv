@@ -31,3 +31,35 @@ cpb8,setup_slack_ns,0.032768
 cpb8,synth_cells,64544
 cpb8,timed_endpoints,64245
 cpb8,wire_length_um,349968
+cpb8_eco,bench_block_cycles,528
+cpb8_eco,bench_latency_cycles,24
+cpb8_eco,cell_area_um2,11758.1
+cpb8_eco,core_area_um2,22101.7
+cpb8_eco,die_area_um2,22754.3
+cpb8_eco,excepted_endpoints,288
+cpb8_eco,exceptions,11
+cpb8_eco,hold_slack_ns,0.011384
+cpb8_eco,latency_spread_cycles,0
+cpb8_eco,max_delays_ns,13.778
+cpb8_eco,period_ns,0.889
+cpb8_eco,power_mw,59.7193
+cpb8_eco,setup_slack_ns,0.032768
+cpb8_eco,synth_cells,63211
+cpb8_eco,timed_endpoints,64246
+cpb8_eco,wire_length_um,350390
+cpb_eco,bench_block_cycles,1056
+cpb_eco,bench_latency_cycles,26
+cpb_eco,cell_area_um2,9268.48
+cpb_eco,core_area_um2,17761.9
+cpb_eco,die_area_um2,18347.5
+cpb_eco,excepted_endpoints,294
+cpb_eco,exceptions,11
+cpb_eco,hold_slack_ns,0.005801
+cpb_eco,latency_spread_cycles,0
+cpb_eco,max_delays_ns,13.778
+cpb_eco,period_ns,0.889
+cpb_eco,power_mw,40.0721
+cpb_eco,setup_slack_ns,0.025743
+cpb_eco,synth_cells,47924
+cpb_eco,timed_endpoints,56073
+cpb_eco,wire_length_um,271812
