@@ -14,12 +14,11 @@ and test the macro. They hold for both grades, and The 8-lane grade gives what
 differs for ``cpb8``. The behaviour at the pins is fixed in the interface
 description and the arithmetic in the specification.
 
-Every layout figure of ``cpb`` comes from the sign-off run of release 1.1
-(|run-signoff|) and its hand-off views, and every one of ``cpb8`` from
-|run8-signoff| and its views. The release run of 1.2 (run 24) rebuilt both
-blocks to the same final DEF. Such figures appear as named slots, and all of them
-are listed together at the end of these notes. Rules and budgets hold whatever
-the run gives.
+Every layout figure here is that of revision 2 of release 1.3 (Revision 2),
+from |run-signoff| and the hand-off views that it built, for ``cpb`` and for
+``cpb8``. Such figures appear as named slots, and all of them are listed
+together at the end of these notes. Rules and budgets hold whatever the run
+gives.
 
 Placement
 ---------
@@ -455,8 +454,6 @@ The 8-lane grade
 
 ``cpb8`` is ``cpb`` built with eight lanes, under the instance ``u_cpb`` of
 its own top. Everything above holds for it except what this section gives.
-``cpb8`` is signed off in the release run of 1.2, on the layout of
-|run8-signoff|.
 
 - The outline is |fig8-die-width| x |fig8-die-height|. The core margin of
   1.08 um and the grid for the instance's origin are those of ``cpb``.
@@ -612,45 +609,44 @@ Figures of the sign-off run
 The figures above are these, read from the sign-off report and the hand-off
 views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 
-.. |run-signoff| replace:: run 20 of the run records, the release run of commit 837fd3a (tag v1.1), whose figures equal those of run 19
+.. |run-signoff| replace:: run 33 of the run records, the release run of release 1.3 (tag v1.3)
 .. |fig-die-width| replace:: 154.440 um
 .. |fig-die-height| replace:: 118.800 um
 .. |fig-m7-free-count| replace:: 805
 .. |fig-m7-free-pitch| replace:: 0.192 um
 .. |fig-m7-free-offset| replace:: 0.016 um
-.. |fig-port-skew| replace:: 5.7 ps
-.. |fig-ss-insertion-core| replace:: 208 to 246 ps
-.. |fig-ff-insertion-core| replace:: 125 to 147 ps
-.. |fig-ss-insertion-reg| replace:: 261 to 267 ps
-.. |fig-ff-insertion-reg| replace:: 154 to 157 ps
+.. |fig-port-skew| replace:: 7.4 ps
+.. |fig-ss-insertion-core| replace:: 216 to 251 ps
+.. |fig-ff-insertion-core| replace:: 130 to 151 ps
+.. |fig-ss-insertion-reg| replace:: 281 to 288 ps
+.. |fig-ff-insertion-reg| replace:: 166 to 170 ps
 .. |fig-m9-width| replace:: 1.6 um
 .. |fig-m9-pitch| replace:: 12.0 um
 .. |fig-m9-vss-x| replace:: 3.08 um
 .. |fig-m9-vdd-x| replace:: 6.28 um
 .. |fig-m8-pitch| replace:: 5.4 um (VDD and VSS alternating every 2.7 um)
-.. |fig-ir-vdd| replace:: 1.48% (10.4 mV)
+.. |fig-ir-vdd| replace:: 1.49% (10.4 mV)
 .. |fig-ir-vss| replace:: 1.35% (9.4 mV)
-.. |fig-ir-top-vdd| replace:: 1.52% (10.6 mV)
+.. |fig-ir-top-vdd| replace:: 1.51% (10.6 mV)
 .. |fig-ir-top-vss| replace:: 1.65% (11.6 mV)
-.. |fig-power| replace:: 39.6 mW
+.. |fig-power| replace:: 40.1 mW
 .. |fig-power-macros| replace:: 20.0 mW
 .. |fig-block-cycles| replace:: 1,056
 .. |fig-chain-lengths| replace:: 1,703 for chains 0 to 6 and 1,699 for chain 7
-.. |run8-signoff| replace:: run 23 of the run records, the first layout of cpb8 (commit 88cc992), which run 24 rebuilt byte for byte
 .. |fig8-die-width| replace:: 171.990 um
 .. |fig8-die-height| replace:: 132.300 um
 .. |fig8-m7-free-count| replace:: 896
 .. |fig8-m7-free-offset| replace:: 0.016 um
-.. |fig8-port-skew| replace:: 13.9 ps
-.. |fig8-ss-insertion-core| replace:: 210 to 262 ps
-.. |fig8-ff-insertion-core| replace:: 128 to 155 ps
-.. |fig8-ss-insertion-reg| replace:: 281 to 288 ps
-.. |fig8-ff-insertion-reg| replace:: 166 to 170 ps
+.. |fig8-port-skew| replace:: 6.9 ps
+.. |fig8-ss-insertion-core| replace:: 240 to 284 ps
+.. |fig8-ff-insertion-core| replace:: 142 to 169 ps
+.. |fig8-ss-insertion-reg| replace:: 305 to 312 ps
+.. |fig8-ff-insertion-reg| replace:: 180 to 184 ps
 .. |fig8-ir-vdd| replace:: 2.24% (15.7 mV)
 .. |fig8-ir-vss| replace:: 2.22% (15.5 mV)
 .. |fig8-ir-top-vdd| replace:: 0.76% (5.3 mV)
 .. |fig8-ir-top-vss| replace:: 0.78% (5.5 mV)
-.. |fig8-power| replace:: 58.6 mW
+.. |fig8-power| replace:: 59.7 mW
 .. |fig8-power-macros| replace:: 30.7 mW
 .. |fig8-block-cycles| replace:: 528
 .. |fig8-chain-lengths| replace:: 1,958 for chains 0 to 6 and 1,956 for chain 7

@@ -35,6 +35,16 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 shift
 
+# The revision 2 blocks share one patched copy, made once before the blocks run side by side.
+case " $* " in
+    *_eco\ *)
+        if ! make revision2 > build/ci/revision2.log 2>&1; then
+            echo "run_checks: the patched copy of revision 2 could not be made, last lines of build/ci/revision2.log:"
+            tail -n 15 build/ci/revision2.log | sed 's/^/    /'
+        fi
+        ;;
+esac
+
 for block in "$@"; do
     run "$block" function &
     expected=$((expected + 1))
