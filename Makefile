@@ -29,12 +29,13 @@ REVISION2 := build/revision2
 REVISION2_SOURCES := $(wildcard rtl/*.v) tb/cpb_tb.sv tb/cpb_tb.f eco/rtl.patch eco/tb.patch
 .PHONY: revision2
 revision2: $(REVISION2)/copy.sum
+# The sum goes to a file of the shell's own, since two blocks may check the copy at once.
 $(REVISION2)/copy.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(REVISION2_SOURCES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@sha256sum $(REVISION2_SOURCES) | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else \
 	    rm -rf $(@D)/rtl $(@D)/tb && cp -r rtl tb $(@D)/ && \
-	    patch -s -p1 -d $(@D) < eco/rtl.patch && patch -s -p1 -d $(@D) < eco/tb.patch && mv $@.new $@; fi
+	    patch -s -p1 -d $(@D) < eco/rtl.patch && patch -s -p1 -d $(@D) < eco/tb.patch && mv $@.$$$$ $@; fi
 
 ifdef BASE_BLOCK
 RTL := $(addprefix $(REVISION2)/,$(RTL))
