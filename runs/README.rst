@@ -3,7 +3,8 @@ Runs
 
 Runs 1 to 10 built the 8-lane block, the faster grade, as the only level. Its last layout (run 10) signed off,
 and the rows stay as its history. Runs 11 to 22 build the 4-lane block ``cpb``, and from run 23 the 8-lane grade
-is laid out again as a block of its own, ``cpb8``, in release 1.2.
+is laid out again as a block of its own, ``cpb8``, in release 1.2. Runs 25 to 33 put spare cells into both bases
+and make revision 2 of each grade by a metal-only ECO, in release 1.3.
 
 Each row is one run of the layout flow from the placed database on. Netlist A was synthesized before the RTL
 timing fixes, B part way through them, C from the RTL with all of them, D after the read data register of the
@@ -528,6 +529,10 @@ signoff``) and ``release_report.txt`` (``--release``). Release 1.1's record is "
 clocks and scan chains stitched by clock gate", with the report lines of its release run in
 ``signoff_report_1_1.txt`` (``make signoff``) and ``release_report_1_1.txt`` (``--release``). Release 1.2's
 record is "Release 1.2: the 8-lane grade cpb8 beside cpb", with the report lines of its release run for both
-blocks in ``signoff_report_1_2.txt`` and ``release_report_1_2.txt``. The layout pictures are drawn by ``make
+blocks in ``signoff_report_1_2.txt`` and ``release_report_1_2.txt``. Release 1.3's record is "Release 1.3:
+spare cells and revision 2", with the report lines of its release run for all four configurations in
+``signoff_report_1_3.txt`` and ``release_report_1_3.txt``. The layout pictures are drawn by ``make
 picture``: ``cpb_layout.png`` is the 4-lane block of release 1.1 from run 19, which runs 20 and 24 rebuilt the
-same, and ``cpb8_layout.png`` the 8-lane block from run 23, which run 24 rebuilt the same.
+same, and ``cpb8_layout.png`` the 8-lane block from run 23, which run 24 rebuilt the same. ``cpb_eco_layout.png``
+and ``cpb8_eco_layout.png`` are revision 2 of each grade from the release run of 1.3 (run 33), with the spare
+cells drawn in blue and those that the ECO used in green.

@@ -222,3 +222,21 @@ no net of its own in ``cpb8``, so a NOR2 forms it for bit 1.
 
 The connection tables name the moved readers of ``cpb8`` through the net, so the timing repair's ``remap7722``
 appears only in the report.
+
+CI
+--
+
+``make test`` now also runs the lock, design, bench, coverage and mutants checks at ``cpb_eco`` and ``cpb8_eco``,
+on the patched copy, beside the four function runs and the two flows it ran before. Its first run failed at
+``cpb8_eco``: the two revision 2 blocks checked the patched copy at the same moment, and one removed the other's
+sum file. The copy is now made once before the blocks start, and each make writes its sum to a file of its own.
+From a clean clone of 292beb5 with an empty HOME and a minimal PATH, ``.ci/run`` then passed all 16 checks in
+414 s (6 min 55 s), with the release run's first flow on the same machine, against the aim of about 20 minutes:
+
+::
+
+  PASS cpb function (288 s)
+  PASS cpb_eco function (293 s)
+  PASS cpb8 function (315 s)
+  PASS cpb8_eco function (326 s)
+  16 passed, 0 failed in 414 s
