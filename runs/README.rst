@@ -385,7 +385,7 @@ Release 1.3
 -----------
 
 Runs 25 to 27 go from synthesis to the hand-off views with the spare-cell islands in the floorplan. Runs 28 to 32
-are the metal-only ECO of revision 2 on those bases. The ECO's figures are the ECO script's own, at SS for setup
+are the metal-only ECO of revision 2 on those bases, and run 33 is the release run of all four. The ECO's figures are the ECO script's own, at SS for setup
 and at FF for hold, extracted after routing, and the hold buffers and utilization are the base's, which the ECO
 keeps. The columns are those of release 1.2.
 
@@ -508,6 +508,19 @@ keeps. The columns are those of release 1.2.
      - -
      - 0
      - 57.8%
+     - `Release 1.3`_
+   * - 33
+     - J4, J8, ECO
+     - none: the release run of commit 292beb5, both bases and both ECOs from a clean clone
+     - hand-off views, sign-off (``make signoff``) and release, at all four configurations
+     - +14.1, +8.1
+     - +21.6, +21.4
+     - 0
+     - +4.7, +11.4
+     - 748, 1,357
+     - 0
+     - 0
+     - 57.9%, 57.8%
      - `Release 1.3`_
 
 .. _Release 1.3: release_1_3.rst

@@ -240,3 +240,43 @@ From a clean clone of 292beb5 with an empty HOME and a minimal PATH, ``.ci/run``
   PASS cpb8 function (315 s)
   PASS cpb8_eco function (326 s)
   16 passed, 0 failed in 414 s
+
+Run 33: the release run
+-----------------------
+
+``make signoff`` ran from a clean clone of 292beb5 (tag ``v1.3``) with ``build/`` a fresh link under /var/cache,
+beside a copy of the shared folder for the lock. It rebuilt both bases from the RTL to GDS and the hand-off views,
+made both ECOs on them, and ran the sign-off and the project's own checks at all four configurations, in 3,945 s
+(66 minutes) at 8 threads, with at most 13.3 GB in one process.
+
+The sign-off of ``cpb8`` in that run stopped after its coverage check without a verdict: the kernel ended it for
+want of memory, because a ``--release`` run of ``cpb`` had been started beside it. Its own checks passed, and
+``make signoff`` ended with exit 2. ``make BLOCK=cpb8 signoff-block`` was then run alone on the same build, which
+redid nothing of the layout, in 1,025 s, and passed. Every ``--release`` run was then made alone, one after the
+other.
+
+::
+
+  SIGNOFF PASS cpb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cpb8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cpb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cpb8_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The final DEF of each of the four equals that of runs 25, 27, 30 and 32 byte for byte, and the abstract of each
+revision 2 equals its base's. Every own check passed at each configuration, with every planted fault found. The
+lines are in ``signoff_report_1_3.txt``, which holds the sign-off's and the own checks' lines of the logs (those
+that begin with ``signoff``, ``PASS``, ``FAIL``, ``N/A``, ``SIGNOFF``, ``figures:`` or a note).
+
+``signoff run signoff/NAME.toml --release`` on that build, each run alone once ``make signoff`` had finished with
+it (the lines are in ``release_report_1_3.txt``):
+
+::
+
+  SIGNOFF PASS cpb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (910 s)
+  SIGNOFF PASS cpb8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (882 s)
+  SIGNOFF PASS cpb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults            (646 s)
+  SIGNOFF PASS cpb8_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults           (892 s)
+
+The ``--release`` run of ``cpb`` was the one that ran beside the sign-off of ``cpb8``, and it passed. Every figure
+of the README's targets table was compared with this run's reports and the hand-off views that it built, and each
+equals the figure of the runs that recorded it.
