@@ -50,7 +50,12 @@ link_design $design
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort medium -stages $out/stages
+# A speed grade may name a higher effort in SYNTH_EFFORT; the released grades build at medium.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 
 write_netlist -flat $out/$design.v
 write_register_record -flat $out/registers.txt
