@@ -4,7 +4,7 @@
 # BLOCK
 # make BLOCK=cpb8 builds the 8-lane grade. Each block has its settings in flow/blocks and its own build folder.
 # make BLOCK=cpb_eco or cpb8_eco builds revision 2 of a grade by the metal-only ECO on that grade's base, with
-# settings in eco/.
+# settings in eco/. make BLOCK=cpb_fast builds the 1.25 GHz grade of the 4-lane block from revision 2's RTL.
 BLOCK ?= cpb
 ifneq ($(filter %_eco,$(BLOCK)),)
 BLOCK_SETTINGS := eco/$(BLOCK).mk
@@ -37,14 +37,24 @@ $(REVISION2)/copy.sum: FORCE
 	    rm -rf $(@D)/rtl $(@D)/tb && cp -r rtl tb $(@D)/ && \
 	    patch -s -p1 -d $(@D) < eco/rtl.patch && patch -s -p1 -d $(@D) < eco/tb.patch && mv $@.$$$$ $@; fi
 
-ifdef BASE_BLOCK
+# A block takes revision 2's RTL when it is a metal-only ECO on a base, or when its settings set FROM_REVISION2.
+REVISION2_RTL := $(or $(BASE_BLOCK),$(FROM_REVISION2))
+ifneq ($(REVISION2_RTL),)
 RTL := $(addprefix $(REVISION2)/,$(RTL))
 $(RTL): $(REVISION2)/copy.sum
+$(STAMPS)/synth.sum: $(REVISION2)/copy.sum
 endif
 SDC := constraints/cpb.sdc
 
 export PLATFORM_DIR NUM_THREADS DESIGN LANES CORE_ROWS CORE_SITES MACRO_PAIR_OFFSET
 export SPARE_PITCH SPARE_CONTROL_AREA SPARE_CONTROL_PITCH SPARE_COVER
+
+# SPEED GRADE
+# Settings that only a speed grade gives. Left unset, each step keeps the released behaviour: the constraints'
+# period of 889 ps, synthesis at medium effort, the released clock tree and placement, the floorplan check's
+# released utilization bounds and Liberty libraries named after the design.
+SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL
+$(foreach setting,$(SPEED_SETTINGS),$(if $($(setting)),$(eval export $(setting))))
 export SDC_FILE := $(abspath $(SDC))
 export FLOW_OUT := $(abspath $(FLOW_DIR))
 export SYNTH_DIR := $(abspath $(SYNTH_DIR))
@@ -89,7 +99,6 @@ ifdef BASE_BLOCK
 # RTL is synthesized as well, for the equivalence check of the sign-off.
 BASE_BUILD := build/$(BASE_BLOCK)
 INPUTS_eco := $(BASE_BUILD)/stamps/eco.sum $(BLOCK_SETTINGS) eco/metal_eco.tcl $(ECO_TABLE) flow/setup.tcl
-$(STAMPS)/synth.sum: $(REVISION2)/copy.sum
 $(STAMPS)/eco.sum: base
 
 .PHONY: base
@@ -241,7 +250,7 @@ cases-check:
 	python3 model/generate_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-function: $(if $(BASE_BLOCK),revision2)
+function: $(if $(REVISION2_RTL),revision2)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 # PROJECT CHECKS
@@ -380,7 +389,7 @@ $(FLOW_DIR)/$(DESIGN)_units.png: $(FLOW_DIR)/$(DESIGN).gds flow/picture_dump.tcl
 .PHONY: sim
 TEST ?= workload
 SIM_LIST := tb/cpb_tb.f
-ifdef BASE_BLOCK
+ifneq ($(REVISION2_RTL),)
 SIM_LIST := $(REVISION2)/cpb_tb.f
 $(SIM_LIST): $(REVISION2)/copy.sum
 	sed -E 's#^(rtl|tb)/#$(REVISION2)/\1/#' tb/cpb_tb.f > $@

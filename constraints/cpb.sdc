@@ -9,12 +9,22 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode func
 }
 
+# PERIODS
+# The 1.125 GHz grades run clk_core at 889 ps. A speed grade names its own functional period in ps in CORE_PERIOD,
+# which the flow takes from the grade's settings and the sign-off from its mode variables. The scan ports keep the
+# budget of the 1.125 GHz grade at every grade, a fifth of its period, so that no grade's budget is easier.
+set func_core_period 889
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set func_core_period $::env(CORE_PERIOD)
+}
 if {$mode eq "shift"} {
     set core_period 10000
     set reg_period 10000
+    set scan_period 10000
 } else {
-    set core_period 889
+    set core_period $func_core_period
     set reg_period 4000
+    set scan_period 889
 }
 
 # CLOCKS
@@ -106,7 +116,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # SCAN
-set_input_delay {*}$core -max [expr {0.2 * $core_period}] [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max [expr {0.2 * $scan_period}] [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max [expr {0.2 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core -max [expr {0.2 * $scan_period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk_core -period 889 [get_ports clk_core]
+# A speed grade names its own clk_core period in ps in CORE_PERIOD, as for the sign-off constraints.
+set core_period 889
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 4000 [get_ports clk_reg]
 
 set_clock_uncertainty -setup 27 [all_clocks]

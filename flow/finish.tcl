@@ -39,7 +39,12 @@ if {$finish_step eq "timing"} {
     set_propagated_clock [all_clocks]
     extract_parasitics -for_timing -ext_model_file $rules
     set view_corner $::env(VIEW_CORNER)
-    write_timing_model -corner $view_corner -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
+    # A grade whose views form a library of their own names it in VIEW_LIBRARY; the cell stays the design's.
+    set view_library $design
+    if {[info exists ::env(VIEW_LIBRARY)]} {
+        set view_library $::env(VIEW_LIBRARY)
+    }
+    write_timing_model -corner $view_corner -library_name ${view_library}_$view_corner $out/${design}_$view_corner.lib
     exit
 }
 

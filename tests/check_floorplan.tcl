@@ -73,9 +73,20 @@ if {[file normalize $def_file] eq [file normalize $place_def]} {
     odb::read_def [$placed_db getTech] $place_def
     set start [utilization [[$placed_db getChip] getBlock]]
 }
-expect {$start >= 53 && $start <= 57} [format "utilization %.1f%% at placement (54%% at the floorplan, scan and port buffers on top)" $start]
+# The released grades' bounds, unless the grade's settings give its own (UTILIZATION_PLACED, UTILIZATION_FINAL).
+set placed_bounds {53 57}
+set final_bounds {50 65}
+if {[info exists ::env(UTILIZATION_PLACED)]} {
+    set placed_bounds $::env(UTILIZATION_PLACED)
+}
+if {[info exists ::env(UTILIZATION_FINAL)]} {
+    set final_bounds $::env(UTILIZATION_FINAL)
+}
+lassign $placed_bounds low high
+expect {$start >= $low && $start <= $high} [format "utilization %.1f%% at placement, bounds %s to %s%%" $start $low $high]
 set final [utilization $block]
-expect {$final >= 50 && $final <= 65} [format "utilization %.1f%% in [file tail $def_file]" $final]
+lassign $final_bounds low high
+expect {$final >= $low && $final <= $high} [format "utilization %.1f%% in [file tail $def_file], bounds %s to %s%%" $final $low $high]
 
 set macros {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,21 @@
+# The 1.25 GHz grade of the 4-lane block, cpb_fast: revision 2's function, built from its RTL, in the outline and
+# with the pins of cpb. Each setting below is one that the released grades leave unset; the specification's
+# section "Speed grade" derives the figures.
+include flow/blocks/cpb.mk
+FROM_REVISION2 := yes
+
+# CLOCK
+# clk_core in ps in the func mode, for the constraints of the flow.
+CORE_PERIOD := 800
+
+# SYNTHESIS
+SYNTH_EFFORT := medium
+
+# VIEWS
+# The grade's Liberty views form a library of their own: cpb_fast_ss and cpb_fast_ff.
+VIEW_LIBRARY := cpb_fast
+
+# FLOORPLAN CHECK
+# Utilization bounds in percent after placement and in the final layout.
+UTILIZATION_PLACED := 53 62
+UTILIZATION_FINAL := 50 66
