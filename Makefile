@@ -53,7 +53,8 @@ export SPARE_PITCH SPARE_CONTROL_AREA SPARE_CONTROL_PITCH SPARE_COVER
 # Settings that only a speed grade gives. Left unset, each step keeps the released behaviour: the constraints'
 # period of 889 ps, synthesis at medium effort, the released clock tree and placement, the floorplan check's
 # released utilization bounds and Liberty libraries named after the design.
-SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL
+SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL CTS_MAX_SKEW \
+    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR
 $(foreach setting,$(SPEED_SETTINGS),$(if $($(setting)),$(eval export $(setting))))
 export SDC_FILE := $(abspath $(SDC))
 export FLOW_OUT := $(abspath $(FLOW_DIR))
@@ -69,9 +70,9 @@ INPUTS_synth := $(RTL) $(SDC) tools/synthesis.tcl tools/tools.mk $(BLOCK_SETTING
 INPUTS_floorplan := $(STAMPS)/synth.sum $(BLOCK_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl \
     flow/spare_cells.tcl
 INPUTS_place := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan.tcl
-INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock_report.tcl
+INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock_report.tcl flow/read_clock_report.tcl
 INPUTS_route := $(STAMPS)/cts.sum flow/route.tcl
-INPUTS_eco := $(STAMPS)/route.sum flow/eco.tcl flow/macro_clock_report.tcl
+INPUTS_eco := $(STAMPS)/route.sum flow/eco.tcl flow/macro_clock_report.tcl flow/read_clock_report.tcl
 INPUTS_finish := $(STAMPS)/eco.sum flow/finish.tcl flow/gds_merge.py
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
@@ -184,23 +185,30 @@ check-views-fault: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_D
 	    python3 tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib \
 	    $(FAULTS)/$(DESIGN)_ff.lib)
 
-# A revision made in metal keeps its base's abstract: outline, pins and obstructions, and the check fails on an
-# abstract with one pin moved.
+# A revision made in metal keeps its base's abstract, and a speed grade takes the abstract of the grade whose place
+# it drops into (ABSTRACT_BLOCK): outline, pins and obstructions. The check fails on an abstract with one pin moved.
 ifdef BASE_BLOCK
+ABSTRACT_BLOCK := $(BASE_BLOCK)
+endif
+ifdef ABSTRACT_BLOCK
 check-views: check-abstract
 check-views-fault: check-abstract-fault
 endif
-.PHONY: check-abstract check-abstract-fault
-check-abstract: $(FLOW_DIR)/$(DESIGN).lef
-	@$(call check_line,abstract equal to the base's in outline$(comma) pins and obstructions,$(CHECKS)/abstract.txt,python3 \
-	    tests/check_lef_equal.py $(BASE_BUILD)/flow/$(DESIGN).lef $(FLOW_DIR)/$(DESIGN).lef)
+ABSTRACT_REFERENCE := build/$(ABSTRACT_BLOCK)/flow/$(DESIGN).lef
+.PHONY: check-abstract check-abstract-fault abstract-reference
+abstract-reference:
+	@$(MAKE) --no-print-directory BLOCK=$(ABSTRACT_BLOCK) $(ABSTRACT_REFERENCE)
 
-check-abstract-fault: $(FLOW_DIR)/$(DESIGN).lef
+check-abstract: $(FLOW_DIR)/$(DESIGN).lef abstract-reference
+	@$(call check_line,abstract equal to $(ABSTRACT_BLOCK)'s in outline$(comma) pins and obstructions,$(CHECKS)/abstract.txt,python3 \
+	    tests/check_lef_equal.py $(ABSTRACT_REFERENCE) $(FLOW_DIR)/$(DESIGN).lef)
+
+check-abstract-fault: $(FLOW_DIR)/$(DESIGN).lef abstract-reference
 	@mkdir -p $(FAULTS)
 	@awk '/^  PIN / && !moved {pin = 1} pin && /^ *RECT/ {$$3 = $$3 + 0.192; $$5 = $$5 + 0.192; moved = 1; pin = 0} {print}' \
 	    $(FLOW_DIR)/$(DESIGN).lef > $(FAULTS)/$(DESIGN).lef
 	@$(call fault_line,one pin of the abstract moved,$(FAULTS)/abstract.txt,FAIL  pins,python3 \
-	    tests/check_lef_equal.py $(BASE_BUILD)/flow/$(DESIGN).lef $(FAULTS)/$(DESIGN).lef)
+	    tests/check_lef_equal.py $(ABSTRACT_REFERENCE) $(FAULTS)/$(DESIGN).lef)
 
 # CHECKS
 check: $(LAYOUT_CHECK_INPUT)
@@ -210,11 +218,12 @@ early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early
 
 # The sign-off command judges the block, then the project's own checks run on the final layout. Both must pass.
-# make signoff does so for both grades and for revision 2 of each, make signoff-block for BLOCK alone.
+# make signoff does so for both grades, for revision 2 of each and for the speed grade, make signoff-block for BLOCK
+# alone.
 .PHONY: signoff-block
 signoff:
 	@status=0; \
-	for block in cpb cpb8 cpb_eco cpb8_eco; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
+	for block in cpb cpb8 cpb_eco cpb8_eco cpb_fast; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
 	exit $$status
 
 signoff-block: finish picture
@@ -238,10 +247,10 @@ FORCE:
 # then at each block, side by side: the lock, design, bench, coverage and mutants by the sign-off command, the flow
 # through global placement with its checks, the early sign-off of the placed design and equivalence of the placed
 # netlist with the RTL. At revision 2 of each grade the lock, design, bench, coverage and mutants run on the
-# patched copy.
+# patched copy, and the speed grade runs all of the block checks on it.
 .PHONY: test model-test cases-check function
 test:
-	tests/run_checks.sh model-test cases-check -- cpb cpb8 cpb_eco cpb8_eco
+	tests/run_checks.sh model-test cases-check -- cpb cpb8 cpb_eco cpb8_eco cpb_fast
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

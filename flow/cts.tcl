@@ -44,17 +44,34 @@ foreach inst [$block getInsts] {
 # TREES
 # Both clocks enter at the middle of the south edge. Clock wires are estimated on M5, where the tree is routed.
 # LVT buffers keep the insertion delay, and with it the derated part of the skew, short.
+# A speed grade may bound the skew more tightly in CTS_MAX_SKEW (ps); the released grades take 20 ps.
+set max_skew 20
+if {[info exists ::env(CTS_MAX_SKEW)]} {
+    set max_skew $::env(CTS_MAX_SKEW)
+}
+# A speed grade may build the tree of another flavour in CTS_BUFFER_FLAVOUR (the cell suffix, L when unset): SLVT
+# buffers shorten the insertion delay, and with it the derated part of the launch-to-capture difference.
+set tree_flavour L
+if {[info exists ::env(CTS_BUFFER_FLAVOUR)]} {
+    set tree_flavour $::env(CTS_BUFFER_FLAVOUR)
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_$tree_flavour \
+    -buf_list [lmap size {4 8 12} {set name BUFx${size}_ASAP7_75t_$tree_flavour}] \
     -sink_clustering_enable \
-    -max_skew 20
+    -max_skew $max_skew
 
 # Each gate is fed from the net that feeds the leaf driver nearest its pin, one level above the leaf buffers, and
 # drives its pin through a buffer of its own beside the pin: gate and buffer stand in for leaf driver and leaf
 # buffer. A gate that drove the pin's 25 fF itself would give a clock slew far over the limit and a late clock.
-set pin_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# A speed grade may feed the read clock gates from further up in MACRO_READ_CLOCK_LEVELS (levels above the leaf
+# buffers, 1 when unset), so that the read clock pin comes ahead of the flops that its read data feeds.
+set read_levels 1
+if {[info exists ::env(MACRO_READ_CLOCK_LEVELS)]} {
+    set read_levels $::env(MACRO_READ_CLOCK_LEVELS)
+}
+set pin_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$tree_flavour]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_clearance [expr {round(3.0 * $dbu)}]
 set gap [expr {round(0.5 * $dbu)}]
@@ -92,6 +109,20 @@ foreach entry $macro_gates {
     }
     if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
         error "cts: the leaf [$nearest getName] near $pin_name has no buffer ahead of it"
+    }
+    if {[[$iterm getMTerm] getName] eq "rclk"} {
+        for {set level 1} {$level < $read_levels} {incr level} {
+            set upper ""
+            foreach other [[[$leaf_driver findITerm A] getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set upper [$other getInst]
+                }
+            }
+            if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+                error "cts: no buffer $level levels above the leaf buffers near $pin_name"
+            }
+            set leaf_driver $upper
+        }
     }
 
     # pin buffer beside the pin, on the pin's side of the macro, and the gate beside the buffer
@@ -243,5 +274,10 @@ estimate_parasitics -placement
 report_clock_skew > $out/cts.skew.txt
 macro_clock_report $out/cts.macro_clock.txt
 puts [read [open $out/cts.macro_clock.txt]]
+if {$read_levels > 1} {
+    source $flow_dir/read_clock_report.tcl
+    read_clock_report $out/cts.read_clock.txt
+    puts [read [open $out/cts.read_clock.txt]]
+}
 report_stage cts
 save_stage cts

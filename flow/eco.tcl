@@ -25,7 +25,11 @@ report_stage route_extracted
 # passes 54 ps there is sized up before the wires are redone, so the routed tree keeps 6 ps of margin.
 set clock_slew_limit 60.0
 set clock_slew_target 54.0
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_flavour L
+if {[info exists ::env(CTS_BUFFER_FLAVOUR)]} {
+    set tree_flavour $::env(CTS_BUFFER_FLAVOUR)
+}
+set clock_buffers [lmap size {4 8 12 16f 24} {set name BUFx${size}_ASAP7_75t_$tree_flavour}]
 
 # Worst typical-corner slew at the pins that each clock net driver feeds, from the clock ports through the tree's
 # buffers, inverters and gates.
@@ -109,6 +113,11 @@ report_stage eco
 source $flow_dir/macro_clock_report.tcl
 macro_clock_report $out/eco.macro_clock.txt
 puts [read [open $out/eco.macro_clock.txt]]
+if {[info exists ::env(MACRO_READ_CLOCK_LEVELS)]} {
+    source $flow_dir/read_clock_report.tcl
+    read_clock_report $out/eco.read_clock.txt
+    puts [read [open $out/eco.read_clock.txt]]
+}
 
 set worst_slew 0.0
 set worst_pin ""

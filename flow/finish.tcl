@@ -69,6 +69,8 @@ foreach corner {ss ff} {
 # spacing, so that the top sees the tracks that it may use. M1 to M6 are blocked over the whole die rather than
 # shape by shape, so that a metal-only ECO leaves the abstract as it was. The pin layers stop 0.1 um short of the
 # edges that hold their pins, as the kit's memory abstracts do, so that the pins stay open to the top's router.
+# The threshold-voltage implant layers are blocked over the die too, since their shapes follow each cell's
+# flavour, so that the 4-lane grades, which differ in their cells' flavours, share one abstract.
 write_abstract_lef $out/${design}.lef
 
 set block [ord::get_db_block]
@@ -104,6 +106,9 @@ set whole_layers [dict create \
     M4 [list [expr {$die_x0 + $pin_clearance}] $die_y0 [expr {$die_x1 - $pin_clearance}] $die_y1] \
     M5 [list $die_x0 [expr {$die_y0 + $pin_clearance}] $die_x1 [expr {$die_y1 - $pin_clearance}]] \
     M6 [list $die_x0 $die_y0 $die_x1 $die_y1]]
+foreach implant {LVTN LVTP RVTN RVTP SLVTN SLVTP} {
+    dict set whole_layers $implant [list $die_x0 $die_y0 $die_x1 $die_y1]
+}
 
 set file [open $out/${design}.lef]
 set lines [split [read $file] "\n"]

@@ -19,3 +19,12 @@ VIEW_LIBRARY := cpb_fast
 # Utilization bounds in percent after placement and in the final layout.
 UTILIZATION_PLACED := 53 62
 UTILIZATION_FINAL := 50 66
+
+# CLOCK TREE
+# The tree builder's skew bound in ps, and the read clock gates fed two levels above the leaf buffers.
+CTS_MAX_SKEW := 10
+MACRO_READ_CLOCK_LEVELS := 2
+
+# ABSTRACT
+# The grade drops into the place of cpb, so its abstract must equal cpb's.
+ABSTRACT_BLOCK := cpb
