@@ -53,7 +53,7 @@ export SPARE_PITCH SPARE_CONTROL_AREA SPARE_CONTROL_PITCH SPARE_COVER
 # Settings that only a speed grade gives. Left unset, each step keeps the released behaviour: the constraints'
 # period of 889 ps, synthesis at medium effort, the released clock tree and placement, the floorplan check's
 # released utilization bounds and Liberty libraries named after the design.
-SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL CTS_MAX_SKEW \
+SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
     MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR
 $(foreach setting,$(SPEED_SETTINGS),$(if $($(setting)),$(eval export $(setting))))
 export SDC_FILE := $(abspath $(SDC))

@@ -44,11 +44,6 @@ foreach inst [$block getInsts] {
 # TREES
 # Both clocks enter at the middle of the south edge. Clock wires are estimated on M5, where the tree is routed.
 # LVT buffers keep the insertion delay, and with it the derated part of the skew, short.
-# A speed grade may bound the skew more tightly in CTS_MAX_SKEW (ps); the released grades take 20 ps.
-set max_skew 20
-if {[info exists ::env(CTS_MAX_SKEW)]} {
-    set max_skew $::env(CTS_MAX_SKEW)
-}
 # A speed grade may build the tree of another flavour in CTS_BUFFER_FLAVOUR (the cell suffix, L when unset): SLVT
 # buffers shorten the insertion delay, and with it the derated part of the launch-to-capture difference.
 set tree_flavour L
@@ -60,7 +55,7 @@ clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_$tree_flavour \
     -buf_list [lmap size {4 8 12} {set name BUFx${size}_ASAP7_75t_$tree_flavour}] \
     -sink_clustering_enable \
-    -max_skew $max_skew
+    -max_skew 20
 
 # Each gate is fed from the net that feeds the leaf driver nearest its pin, one level above the leaf buffers, and
 # drives its pin through a buffer of its own beside the pin: gate and buffer stand in for leaf driver and leaf

@@ -21,8 +21,10 @@ UTILIZATION_PLACED := 53 62
 UTILIZATION_FINAL := 50 66
 
 # CLOCK TREE
-# The tree builder's skew bound in ps, and the read clock gates fed two levels above the leaf buffers.
-CTS_MAX_SKEW := 10
+# The read clock gates are fed two levels above the leaf buffers, so that each read clock pin comes ahead of the
+# flops that its read data feeds. The tree stays LVT, as in cpb: an SLVT tree (CTS_BUFFER_FLAVOUR := SL) shortened
+# the insertion delay by 35 ps and the datapath's launch-to-capture differences by 3 to 15 ps, but left 4 ps less
+# worst slack and took 229 more hold buffers (run 36).
 MACRO_READ_CLOCK_LEVELS := 2
 
 # ABSTRACT
