@@ -11,7 +11,19 @@ BLOCK_SETTINGS := eco/$(BLOCK).mk
 else
 BLOCK_SETTINGS := flow/blocks/$(BLOCK).mk
 endif
+
+# SPEED GRADE
+# Settings that only a speed grade gives. Left unset, each step keeps the released behaviour: the constraints'
+# period of 889 ps, synthesis at medium effort, the read clock gates one level above the leaf buffers, an LVT
+# tree, the floorplan check's released utilization bounds and Liberty libraries named after the design. Each is
+# cleared before the block's settings are read, so that one taken from the environment, or from the make of
+# another block that calls this one, never reaches a block that does not set it; only those that the block sets
+# are passed to the steps.
+SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
+    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR
+$(foreach setting,$(SPEED_SETTINGS),$(eval $(setting) :=))
 include $(BLOCK_SETTINGS)
+$(foreach setting,$(SPEED_SETTINGS),$(if $($(setting)),$(eval export $(setting)),$(eval unexport $(setting))))
 include tools/tools.mk
 
 BUILD := build/$(BLOCK)
@@ -49,13 +61,6 @@ SDC := constraints/cpb.sdc
 export PLATFORM_DIR NUM_THREADS DESIGN LANES CORE_ROWS CORE_SITES MACRO_PAIR_OFFSET
 export SPARE_PITCH SPARE_CONTROL_AREA SPARE_CONTROL_PITCH SPARE_COVER
 
-# SPEED GRADE
-# Settings that only a speed grade gives. Left unset, each step keeps the released behaviour: the constraints'
-# period of 889 ps, synthesis at medium effort, the released clock tree and placement, the floorplan check's
-# released utilization bounds and Liberty libraries named after the design.
-SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
-    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR
-$(foreach setting,$(SPEED_SETTINGS),$(if $($(setting)),$(eval export $(setting))))
 export SDC_FILE := $(abspath $(SDC))
 export FLOW_OUT := $(abspath $(FLOW_DIR))
 export SYNTH_DIR := $(abspath $(SYNTH_DIR))
@@ -171,19 +176,29 @@ $(FLOW_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sum | $(FLOW_DIR)/final.def
 	$(GDS_MERGE) flow/gds_merge.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ -rd top=$(DESIGN) \
 	    -rd platform=$(PLATFORM_DIR)
 
-# Every port has its arcs in both Liberty views, and the check fails on a view with one arc taken out.
+# Every port has its arcs in both Liberty views, and the views carry the grade's library names. The check fails on
+# a view with one arc taken out, and on one named for another grade.
 .PHONY: check-views check-views-fault
+VIEW_LIBRARY_NAME := $(or $(VIEW_LIBRARY),$(DESIGN))
 check-views: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_DIR)/$(DESIGN)_ff.lib
-	@$(call check_line,every port with its arcs in both Liberty views,$(CHECKS)/views.txt,python3 \
-	    tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib \
-	    $(FLOW_DIR)/$(DESIGN)_ff.lib)
+	@$(call check_line,every port with its arcs in both Liberty views$(comma) libraries $(VIEW_LIBRARY_NAME)_ss and _ff,$(CHECKS)/views.txt,python3 \
+	    tests/check_views.py --library $(VIEW_LIBRARY_NAME) $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v \
+	    $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_DIR)/$(DESIGN)_ff.lib)
 
 check-views-fault: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_DIR)/$(DESIGN)_ff.lib
-	@mkdir -p $(FAULTS)
+	@mkdir -p $(FAULTS)/renamed
 	@python3 tests/faulty_view.py $(FLOW_DIR)/$(DESIGN)_ff.lib $(FAULTS)/$(DESIGN)_ff.lib rst_reg_n hold_rising
-	@$(call fault_line,hold arcs of rst_reg_n taken out of the FF view,$(FAULTS)/views.txt,rst_reg_n: input without, \
-	    python3 tests/check_views.py $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib \
-	    $(FAULTS)/$(DESIGN)_ff.lib)
+	@sed '0,/^library *(/ s/^library *([^)]*)/library (other_grade_ff)/' $(FLOW_DIR)/$(DESIGN)_ff.lib \
+	    > $(FAULTS)/renamed/$(DESIGN)_ff.lib
+	@! cmp -s $(FLOW_DIR)/$(DESIGN)_ff.lib $(FAULTS)/renamed/$(DESIGN)_ff.lib
+	@status=0; \
+	$(call fault_line,hold arcs of rst_reg_n taken out of the FF view,$(FAULTS)/views.txt,rst_reg_n: input without, \
+	    python3 tests/check_views.py --library $(VIEW_LIBRARY_NAME) $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v \
+	    $(FLOW_DIR)/$(DESIGN)_ss.lib $(FAULTS)/$(DESIGN)_ff.lib) || status=1; \
+	$(call fault_line,FF view named for another grade,$(FAULTS)/views_renamed.txt,library named other_grade_ff, \
+	    python3 tests/check_views.py --library $(VIEW_LIBRARY_NAME) $(SIGNOFF_CONFIG) $(FLOW_DIR)/$(DESIGN).v \
+	    $(FLOW_DIR)/$(DESIGN)_ss.lib $(FAULTS)/renamed/$(DESIGN)_ff.lib) || status=1; \
+	exit $$status
 
 # A revision made in metal keeps its base's abstract, and a speed grade takes the abstract of the grade whose place
 # it drops into (ABSTRACT_BLOCK): outline, pins and obstructions. The check fails on an abstract with one pin moved.

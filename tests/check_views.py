@@ -104,14 +104,26 @@ def collect_pins(groups, pins):
 
 
 # CHECK
-def check_view(path, top, ports, exempt):
+# Each grade's views form a library of their own, named PREFIX_ss and PREFIX_ff after the corner in the file name.
+def check_library_name(path, library, prefix):
+    corner = re.search(r"_(ss|ff|tt)\.lib$", path)
+    if not corner:
+        return [f"{path}: no corner in the file name"]
+    expected = f"{prefix}_{corner.group(1)}"
+    name = library[1][0] if library[1] else ""
+    if name != expected:
+        return [f"library named {name or 'nothing'}, not {expected}"]
+    return []
+
+
+def check_view(path, top, ports, exempt, prefix):
     library = parse_liberty(path)
     cell = find_cell(library, top)
     if cell is None:
         return [f"{path}: no cell {top}"], 0
     pins = collect_pins(cell, {})
     clocks = {name for name, (direction, is_clock, arcs) in pins.items() if is_clock}
-    faults = []
+    faults = check_library_name(path, library, prefix) if prefix else []
     judged = 0
     if not clocks:
         faults.append(f"{path}: no clock pin")
@@ -151,11 +163,16 @@ def check_view(path, top, ports, exempt):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: check_views.py SIGNOFF_CONFIG NETLIST VIEW.lib...")
-    config = tomllib.load(open(sys.argv[1], "rb"))
+    arguments = sys.argv[1:]
+    prefix = None
+    if arguments[:1] == ["--library"]:
+        prefix = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: check_views.py [--library PREFIX] SIGNOFF_CONFIG NETLIST VIEW.lib...")
+    config = tomllib.load(open(arguments[0], "rb"))
     top = json.load(open(config["design"]))["top"]
-    ports = read_ports(sys.argv[2], top)
+    ports = read_ports(arguments[1], top)
     exempt = dict(WITHOUT_ARCS)
     for entry in config.get("allow", []):
         if entry.get("what") == "unread_input":
@@ -169,15 +186,16 @@ def main():
         listed = names[0] if len(names) == 1 else f"{len(names)} ports, {names[0]} to {names[-1]}"
         print(f"      no arcs expected for {listed}: {reason}")
     status = 0
-    for view in sys.argv[3:]:
-        faults, judged = check_view(view, top, ports, exempt)
+    for view in arguments[2:]:
+        faults, judged = check_view(view, top, ports, exempt, prefix)
         for fault in faults:
             print(f"  {view}: {fault}")
         if faults:
             print(f"FAIL  {view}: {len(faults)} of {len(ports)} ports without their arcs")
             status = 1
         else:
-            print(f"PASS  {view}: {judged} ports with their arcs, {len(ports) - judged} without for the reasons above")
+            named = f", library {prefix}_*" if prefix else ""
+            print(f"PASS  {view}: {judged} ports with their arcs, {len(ports) - judged} without for the reasons above{named}")
     return status
 
 
