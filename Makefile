@@ -372,6 +372,7 @@ fault_line = mkdir -p $(FAULTS); if $(4) > $(2) 2>&1; then echo "FAIL  $(1) not 
 comma := ,
 FLOORPLAN_FINDINGS := FAIL  no signal wire above M7|flush with the north core edge|FAIL  prediction pins in one band|\
     FAIL  output pins in one band|FAIL  chain lengths|FAIL  VDD and VSS straps|FAIL  supply pins|FAIL  no supply wire on M7
+UTILIZATION_FINDINGS := FAIL  utilization .* at placement, bounds 0 to 1|FAIL  utilization .* in .*, bounds 0 to 1
 SPARES_FINDINGS := FAIL  spare cells all RVT|FAIL  every input of the|FAIL  cover|FAIL  control area
 check-faults: $(CELL_LIST)
 	@mkdir -p $(FAULTS)
@@ -395,6 +396,7 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
 	$(call fault_line,floorplan faults (macro off the core edge$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
 	$(call fault_line,spare faults (two islands moved onto a third$(comma) a gate made SLVT$(comma) an input off its tie),$(FAULTS)/spares.txt,$(SPARES_FINDINGS),$(call layout_check_run,tests/check_spares.tcl,$(FAULTS)/spares.def)) || status=1; \
+	$(call fault_line,utilization bounds of 0 to 1% after placement and at the end,$(FAULTS)/utilization.txt,$(UTILIZATION_FINDINGS),test -f $(LAYOUT_DEF) && UTILIZATION_PLACED="0 1" UTILIZATION_FINAL="0 1" CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit tests/check_floorplan.tcl) || status=1; \
 	$(if $(BASE_BLOCK),$(MAKE) --no-print-directory eco-wiring-fault || status=1;) \
 	exit $$status
 
