@@ -63,3 +63,19 @@ cpb_eco,setup_slack_ns,0.025743
 cpb_eco,synth_cells,47924
 cpb_eco,timed_endpoints,56073
 cpb_eco,wire_length_um,271812
+cpb_fast,bench_block_cycles,1056
+cpb_fast,bench_latency_cycles,26
+cpb_fast,cell_area_um2,9362.5
+cpb_fast,core_area_um2,17761.9
+cpb_fast,die_area_um2,18347.5
+cpb_fast,excepted_endpoints,292
+cpb_fast,exceptions,11
+cpb_fast,hold_slack_ns,0.008536
+cpb_fast,latency_spread_cycles,0
+cpb_fast,max_delays_ns,13.6
+cpb_fast,period_ns,0.8
+cpb_fast,power_mw,43.2849
+cpb_fast,setup_slack_ns,0.018314
+cpb_fast,synth_cells,49402
+cpb_fast,timed_endpoints,56072
+cpb_fast,wire_length_um,274973
