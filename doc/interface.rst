@@ -16,6 +16,14 @@ from it.
 which takes a column in every cycle. Where the faster grade behaves
 differently, this note says so.
 
+``cpb_fast`` is the 1.25 GHz grade of the 4-lane block: the hard macro ``cpb``
+of revision 2 with ``clk_core`` at 800 ps. Its pins, pin positions, outline,
+port budgets, cycle behaviour and register map are those of revision 2 of
+``cpb``, and only the clock period differs. Where this note speaks of ``cpb``,
+it holds for ``cpb_fast`` too. The ID register reads 0x43504202 in both, since
+the grade is a build of the same revision, and the timing views tell the grades
+apart (Integration).
+
 Ports
 -----
 
@@ -163,7 +171,7 @@ from a register.
      - in
      - clock
      - south
-     - 889 ps period, 10 ns in the shift mode
+     - 889 ps period (800 ps in ``cpb_fast``), 10 ns in the shift mode
    * - ``clk_reg``
      - 1
      - in
@@ -185,7 +193,9 @@ from a register.
      - asynchronous, no budget
 
 A budget is the delay outside the macro, counted from the mean arrival of the
-clock at the port registers. The scan budget is a fifth of the 10 ns shift
+clock at the port registers. The budgets are the same at 800 ps in
+``cpb_fast``, since the decoder top's registers and wires at these pins are the
+same. The scan budget is a fifth of the 10 ns shift
 period. The minimum is 0 in every case, so hold is checked with no outside
 delay. Every port register sits within 30 ps of the mean clock
 arrival, and the budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load
@@ -668,7 +678,10 @@ Integration
 -----------
 
 The decoder top places two identical instances, one in each pipe. They share
-no state, and a reset of one has no effect on the other. Placement, routing
+no state, and a reset of one has no effect on the other. A chip links the views
+of exactly one 4-lane grade, ``cpb`` or ``cpb_fast``: both are the macro
+``cpb`` with the same pins and outline, and their Liberty libraries are named
+``cpb_ss`` and ``cpb_ff`` or ``cpb_fast_ss`` and ``cpb_fast_ff``. Placement, routing
 over the block, power, the timing views, reset sequencing, throughput by block
 shape and test are in the integration notes (Compound prediction blender
 integration notes).

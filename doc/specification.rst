@@ -8,7 +8,9 @@ refines luma compound blocks by optical flow, blends the predictions with the
 block's weights and sends 10-bit samples to reconstruction. It is a flat hard
 macro in ASAP7, clocked at 1.125 GHz (889 ps). Two grades are built from the
 same RTL, ``cpb`` with 4 lanes and ``cpb8`` with 8 (The 8-lane grade), and the
-decoder top instances one of them twice.
+decoder top instances one of them twice. A third grade, ``cpb_fast``, is the
+4-lane block of revision 2 closed at 1.25 GHz (800 ps) in the outline and with
+the pins of ``cpb`` (Speed grade).
 
 This document fixes every format, rounding, clamp and latency of the unit, and
 its floorplan and clocking. The reference model follows it bit for bit, and the
@@ -974,7 +976,9 @@ the 25 fF pin itself gives a clock slew of about 260 ps against the 60 ps
 limit and arrives about 165 ps late at SS, and 30 ps more at SS on a read
 clock takes the worst path (macro 2's read data into the mask weights)
 negative. The stage reports each macro clock pin's arrival against its flops
-at SS and FF.
+at SS and FF. In the speed grade the read clock gates hang two levels above
+the leaf buffers, so that each read clock pin comes ahead of the flops that its
+read data feeds (Speed grade).
 
 The ``clk_reg`` tree of 37 flops is about 210 ps shorter at SS than the
 ``clk_core`` tree. In the ``shift`` mode both clocks come from the tester with
@@ -1256,3 +1260,255 @@ The change needs no timing repair. The worst setup path through a new
 gate has about 99 ps of slack at SS in ``cpb`` and 106 ps in ``cpb8``, and the
 worst hold path about 62 ps at FF, so the worst slacks of both grades are
 those of the base.
+
+Speed grade
+-----------
+
+``cpb_fast`` is the 1.25 GHz grade of the 4-lane block, for a decoder whose
+pipes run ``clk_core`` at 800 ps. It is the hard macro ``cpb`` of revision 2:
+the same RTL (the frozen ``rtl/`` with revision 2's patch, as for
+``cpb_eco``), the same cycle behaviour, the same pins and pin order, and the
+outline of ``cpb``, so that it drops into the place of ``cpb`` unchanged. Its
+speed comes from the implementation alone: synthesis at the new period, the
+threshold-voltage mix, the clock tree and placement. No timing exception is
+added for it.
+
+.. list-table:: Targets of the speed grade
+   :header-rows: 1
+
+   * - Target
+     - ``cpb``
+     - ``cpb_fast``
+   * - ``clk_core`` at SS 0.63 V 100 C, 5% OCV
+     - 889 ps
+     - 800 ps, same uncertainty (27 ps setup, 8 ps hold)
+   * - prediction, output and core reset ports
+     - 360 ps
+     - 360 ps: the decoder top's registers and wires at these pins are the
+       same
+   * - intra port
+     - 445 ps
+     - 445 ps
+   * - scan ports in ``func``
+     - 177.8 ps, a fifth of the period
+     - 177.8 ps, the 1.125 GHz grade's budget, none easier
+   * - register port, scan shift
+     - 2.0 ns, 100 MHz
+     - unchanged
+   * - workload power at TT
+     - at most 45 mW
+     - at most 50 mW (45 mW scaled by the clock)
+   * - outline, pins, abstract
+     - 154.440 x 118.800 um
+     - equal to ``cpb``'s
+   * - latency, block time
+     - 26 cycles (23.1 ns), 1,056 cycles (939 ns)
+     - 26 cycles (20.8 ns), 1,056 cycles (845 ns)
+
+Every other target of ``cpb`` holds: SLVT at most 32% of cells, at most 1,500
+hold buffers, IR drop within 3% per rail with 2 mW per macro, broadcast fanout
+at most 24 loads, eight scan chains stitched by clock gate, clock gating
+throughout, signals on M1 to M7 with every third M7 track free, power on M8
+and M9, and the spare-cell islands of ``cpb`` with the same density over the
+control logic.
+
+The constraints stay one file. They take ``clk_core``'s period in the ``func``
+mode from ``CORE_PERIOD`` (889 ps when it is unset), which the grade's flow
+settings (``flow/blocks/cpb_fast.mk``) and the mode variables of its sign-off
+configuration (``signoff/cpb_fast.toml``) set to 800. Every step that only
+this grade takes is keyed on a setting of ``flow/blocks/cpb_fast.mk`` whose
+default is the released behaviour, so ``cpb``, ``cpb8``, ``cpb_eco`` and
+``cpb8_eco`` rebuild unchanged.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The budgets start from the 1.3 layout of ``cpb``, timed at SS with the
+parasitics of its sign-off and the clock at 800 ps (``flow/speed_report.tcl``;
+the port budgets stay, and no port is among the failing endpoints). Its worst
+setup slack is -63.2 ps, the total negative slack -14.9 ns over 516 failing
+endpoints. At 833 ps the figures are -30.2 ps, -2.8 ns and 229 endpoints.
+
+.. list-table:: Failing endpoints of the 1.3 layout by unit
+   :header-rows: 1
+
+   * - Unit
+     - At 800 ps
+     - Worst slack
+     - At 833 ps
+     - Worst slack
+   * - solver (multipliers and squarers)
+     - 161
+     - -60.7 ps
+     - 65
+     - -27.7 ps
+   * - gradient lanes (weighted products)
+     - 114
+     - -63.2 ps
+     - 67
+     - -30.2 ps
+   * - mask generator (weights behind the buffer macros' read data)
+     - 100
+     - -58.1 ps
+     - 35
+     - -25.1 ps
+   * - blend lanes (products)
+     - 62
+     - -56.2 ps
+     - 34
+     - -23.2 ps
+   * - product lanes
+     - 44
+     - -55.1 ps
+     - 23
+     - -22.1 ps
+   * - column accumulator
+     - 28
+     - -50.6 ps
+     - 5
+     - -17.6 ps
+   * - input stage
+     - 7
+     - -21.2 ps
+     - 0
+     -
+   * - all
+     - 516
+     - -63.2 ps
+     - 229
+     - -30.2 ps
+
+The failures spread over every datapath unit, so the pipeline is balanced and
+the push is broad, not one path. The worst path of each unit has 17 to 23
+stages, and its launch clock comes 32 to 51 ps after its capture clock at SS,
+of which 9 to 25 ps is reconvergence pessimism that the timer gives back.
+
+.. list-table:: Worst path of each unit at 800 ps
+   :header-rows: 1
+
+   * - Unit
+     - Launch less capture
+     - Less pessimism
+     - Data delay in LVT, RVT, SLVT
+   * - solver
+     - 37.7 ps
+     - 17.8 ps
+     - 335, 400, 55 ps
+   * - gradient lanes
+     - 38.6 ps
+     - 30.0 ps
+     - 254, 146, 367 ps
+   * - mask generator (from a macro's read clock)
+     - 50.5 ps
+     - 31.5 ps
+     - 266, 26, 227 ps
+   * - blend lanes
+     - 47.7 ps
+     - 29.1 ps
+     - 320, 273, 166 ps
+   * - product lanes
+     - 38.3 ps
+     - 13.5 ps
+     - 235, 420, 135 ps
+   * - column accumulator
+     - 32.4 ps
+     - 18.6 ps
+     - 491, 240, 48 ps
+
+Budgets
+~~~~~~~
+
+Clock. On the worst solver path the tree costs 17.8 ps of a 60.7 ps gap, and
+on the worst macro read path 31.5 ps of 58.1. About 190 ps of each path's tree
+is shared, and the rest is the unshared branches' 5% derate, so a perfect tree
+recovers no more than those figures, and a shorter insertion delay about 7 ps
+more. The tree is budgeted at that:
+
+- The read clock of each buffer macro comes at or before the earliest clock
+  pin of the flops that its read data feeds, at SS. The clock-tree stage feeds
+  the read clock gates two levels above the leaf buffers (one level for the
+  write clocks and for the released grades) and measures each read clock pin
+  against those flops (``flow/read_clock_report.tcl``). This recovers the
+  31.5 ps of the macro read paths. The write clocks stay where they are, since
+  their inputs need the macro's hold time.
+- The datapath units' tree is budgeted at 0 to 7 ps on the worst paths. Their
+  difference is the derate on the unshared branches and the tree's own skew,
+  which the tree builder already holds within its 20 ps bound, and a shorter
+  insertion delay is the only lever left for it.
+
+Cells and synthesis. The rest, 35 to 60 ps on the worst paths and more in
+total, comes from synthesis at 800 ps and the threshold-voltage mix. At SS an
+LVT cell is about 20% faster than its RVT twin and an SLVT cell about 16%
+faster than its LVT twin, with the same footprint. The solver's worst path
+has 400 ps in RVT cells, which as LVT gain 80 ps; the mask path has 266 ps in
+LVT cells, which as SLVT gain 43 ps beside the clock's 31 ps. Synthesis at
+800 ps builds the adders, multipliers and sum trees for the period and maps
+each cone to the flavour its slack needs, LVT and RVT at one price and SLVT at
+a leakage price; the layout's repair swaps flavours before it sizes up.
+
+SLVT share. In the 1.3 layout 15,849 of 54,963 cells (28.8%) lie on a failing
+path at 800 ps, 2,879 of them SLVT already, and SLVT is 8.0% of all cells. Made
+SLVT all together, those cones would give 31.6% of cells, just under the 32%
+cap. Synthesis at 800 ps and LVT in the cones leave only part of them to
+swap: the budget is 20% of cells, 12 points under the cap.
+
+Area. The outline is fixed: the core is 17,762 um2, of which the four macros
+take 936 um2, and 1% of utilization is 178 um2. ``cpb`` is at 56.9% after
+placement and 57.9% at the end, and its placed standard cells (taps, spare
+cells, scan flops and port buffers included) come to 1.20 times the standard
+cell area of its synthesized netlist (7,630 um2). The grade's bounds are 53 to
+62% after placement and 50 to 66% at the end: 62% leaves the placer and router
+the room that ``cpb`` routed in with 5 points more cells, and the 4 points
+above it hold the tree, hold buffers and repair of a faster clock (``cpb``
+took 1.0 point). Placed at 62%, the standard cells take 10,076 um2, so the
+cell-area budget of the 800 ps netlist is 8,390 um2 of standard cells, 10%
+over ``cpb``'s, checked at the first synthesis. Timing is closed by
+threshold-voltage swaps, which keep the footprint, before upsizing.
+
+Power. ``cpb`` takes 40.1 mW on the workload at TT, 0.58 mW of it leakage.
+The dynamic part scales with the clock to 43.9 mW. Leakage follows the SLVT
+share (an SLVT inverter leaks ten times its LVT twin at TT, and an LVT one ten
+times its RVT twin): at an SLVT share of 20% it stays under 1.5 mW. A tighter
+tree and the moved read clocks add a few buffers, well under 0.5 mW. The
+expected figure is about 45 mW against the goal of 50 mW, an estimate like
+``cpb``'s, since the macros have a typical-only model.
+
+.. list-table:: Budgets of the speed grade
+   :header-rows: 1
+
+   * - Lever
+     - Budget
+     - Measured by
+   * - clock tree
+     - read clocks at or before their flops at SS (31.5 ps on the macro read
+       paths); 0 to 7 ps on the datapath paths
+     - the clock-tree stage's read clock report; the speed report's launch
+       and capture arrivals
+   * - synthesis and flavours
+     - the rest of each gap, 35 to 60 ps
+     - the speed report's worst path by unit
+   * - SLVT share
+     - at most 20% of cells (cap 32%)
+     - the project's SLVT check
+   * - standard cell area of the 800 ps netlist
+     - at most 8,390 um2
+     - synthesis report
+   * - utilization
+     - 53 to 62% after placement, 50 to 66% at the end
+     - the floorplan check at the grade's bounds
+   * - workload power at TT
+     - about 45 mW expected, at most 50 mW
+     - the sign-off's power figure
+
+Views
+~~~~~
+
+The grade's views are those of the hard macro ``cpb``: GDS, LEF, netlist,
+SPEF, SDC of both modes and Liberty at SS and FF, in ``build/cpb_fast/flow``.
+The LEF equals that of ``cpb`` in outline, pins and obstructions, which the
+project's views check compares. The abstracts of both 4-lane grades block the
+threshold-voltage implant layers over the die, as they block M1 to M6, since
+those shapes follow the cells' flavours. The Liberty libraries are named
+``cpb_fast_ss`` and ``cpb_fast_ff``, against ``cpb_ss`` and ``cpb_ff``, so
+that a library of views names the grade it holds; the cell is ``cpb`` in both.
+A chip links the views of exactly one 4-lane grade.
