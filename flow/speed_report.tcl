@@ -143,8 +143,8 @@ foreach unit [lsort [dict keys $units]] {
             set capture [format %.1f [expr {$time - $period}]]
         }
     }
-    say [format "%-28s %8.1f %8s %8s %8.1f %6d  %s" $unit $slack $launch $capture $crpr $stages \
-        [join [lmap {k v} $by {format "%s %.0f" $k $v}] ", "]]
+    say [format "%-28s %8.1f %8s %8s %8.1f %6d  %s; from %s" $unit $slack $launch $capture $crpr $stages \
+        [join [lmap {k v} $by {format "%s %.0f" $k $v}] ", "] $start]
 }
 # CELLS ON THE PATHS UNDER THE BAR
 # Every cell whose output lies on a path under the bar (failing, or under SPEED_MARGIN), by flavour, against all
