@@ -36,6 +36,16 @@ hunted faults of all three kinds in the change and synthesized the register
 logic alone to see how the counter is built. Two findings held, E1 and E2.
 A third, E3, did not hold and is kept with the reason.
 
+Release 1.4 adds ``cpb_fast``, the 4-lane block of revision 2 closed at
+1.25 GHz in the outline and with the pins of ``cpb``. Its plan was read by one
+reader, given the requirements, the whole plan, the draft limits of the grade,
+the released repository and a timing of the 1.3 layout of ``cpb`` at 800 and
+833 ps, who hunted faults of all three kinds and recomputed the timing gaps,
+the clock's share of them, the power scaling, the outline and the port
+budgets. Five findings held. They carry the plan review's names S1 to S5 and
+stand last in the table, after E3, marked with the release. The earlier rows
+S1 to S4 are those of the second reading of the specification.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -462,6 +472,75 @@ A third, E3, did not hold and is kept with the reason.
        the locked ``*`` row, a pending list of ``cpb:record``,
        ``cpb:structure:spare_*`` and an own key passed it, and with the row
        taken out of the lock the same list failed it.
+   * - S1 (1.4)
+     - No area budget in a fixed outline. ``cpb`` is at 56.9% after
+       placement and 57.9% at the end, and the floorplan check holds it to 53
+       to 57% after placement, so an 800 ps netlist that grows by more than
+       about 0.2% fails that check at its first landing.
+     - high
+     - The specification (Speed grade, Budgets) derives a standard-cell
+       budget of 8,390 um2 for the 800 ps netlist and the grade's bounds of
+       53 to 62% after placement and 50 to 66% at the end, which
+       ``flow/blocks/cpb_fast.mk`` gives to the floorplan check. The released
+       grades keep theirs. Timing is closed by flavour swaps before upsizing.
+     - the floorplan check of ``cpb_fast`` at its own bounds (57.5% and 58.4%
+       in run 38, where the released bound of 57% would have failed), its
+       planted utilization fault, and the area at synthesis, placement and
+       the end in the run records (Release 1.4)
+   * - S2 (1.4)
+     - The clock tree was budgeted at two to three times what it can
+       recover. On the worst solver path launch and capture differ by 38 ps,
+       18 ps after reconvergence pessimism, and on the worst macro read path
+       by 50 ps, 31 ps after it.
+     - medium
+     - The specification budgets the tree at what it can recover: the read
+       clocks ahead of their flops for the macro read paths (31.5 ps), 0 to
+       7 ps elsewhere, and puts the rest on synthesis and the flavours, with
+       the SLVT share derived from the failing cones (at most 20%).
+     - the specification's budget table, and the speed and read clock
+       reports of runs 34 to 38 (Release 1.4). The read clocks came 24 to
+       38 ps ahead of their flops and the mask path's launch 1.5 ps before
+       its capture, the datapath differences stayed, and SLVT is 14.0%.
+   * - S3 (1.4)
+     - Two hard macros named ``cpb`` with different timing. A library
+       holding both links the first Liberty read and merges the first GDS, so
+       a 1.25 GHz top can be timed on one and built with the other.
+     - medium
+     - The grades stay ``cpb``, pin for pin, since a new top name would need
+       a change to the locked bench. Each grade's views form a library of
+       their own, with the Liberty libraries ``cpb_fast_ss`` and
+       ``cpb_fast_ff``, and the integration notes say that a chip links
+       exactly one 4-lane grade.
+     - the views check of each block, which holds every Liberty view to its
+       grade's library name and fails on an FF view named for another grade,
+       and the integration notes (The speed grade)
+   * - S4 (1.4)
+     - Port budgets scaled with the period (324, 400 and 324 ps) are kinder
+       than the statement of work's 360, 445 and 360 ps, and the sign-off's
+       constraint check would pass constraints 36 to 45 ps kinder.
+     - medium
+     - The locked limits of ``cpb_fast`` keep 360, 445 and 360 ps in
+       ``func``, and its configuration keeps 360 ps for the core reset and
+       the 1.125 GHz grade's 177.8 ps for the scan ports. The constraints
+       keep those figures at every period.
+     - the ``sdc`` and ``slack`` checks of ``cpb_fast`` (run 38 and the
+       release run)
+   * - S5 (1.4)
+     - Nothing held the released layouts unchanged: a shared flow change
+       without a block setting would rebuild ``cpb`` and ``cpb8`` with other
+       clocks and still pass, and a locked ``*`` row would let any item of a
+       released level stand open.
+     - medium
+     - Every step that only ``cpb_fast`` takes is keyed on a setting of its
+       block settings whose default is the released behaviour, and the
+       Makefile clears those settings before a block's own are read, so
+       that none leaks into another block's build. The release run's record
+       compares the final DEFs of the four released configurations with
+       release 1.3's. The locked pending row is ``cpb_fast:*``.
+     - the release run's record (Release 1.4, run 39) and the lock check.
+       A first abstract check built ``cpb`` at 800 ps through the
+       environment, with another final DEF. The settings are cleared since,
+       and ``cpb`` rebuilt gives release 1.3's DEF.
 
 The readers also recomputed the following and found them sound:
 

@@ -7,16 +7,20 @@ two pipes. Release 1.2 adds a second macro, ``cpb8``, with eight lanes, which
 takes a column in every cycle. It has the ports, clocks, modes, constraints and
 pin edges of ``cpb`` and an outline of its own. The top may place either grade
 in either pipe, and one library can hold both macros, since their names differ.
+This does not hold for ``cpb`` and ``cpb_fast`` (The speed grade).
 The two instances share no state. Each has its own streams, its own
 register port and its own resets, and a reset of one has no effect on the
 other. These notes give what the top needs to place, route, power, time, reset
-and test the macro. They hold for both grades, and The 8-lane grade gives what
-differs for ``cpb8``. The behaviour at the pins is fixed in the interface
+and test the macro. They hold for every grade, and The 8-lane grade gives what
+differs for ``cpb8``. Release 1.4 adds ``cpb_fast``, the 4-lane macro ``cpb``
+of revision 2 closed at 1.25 GHz in the same outline and with the same pins,
+and The speed grade gives what differs for it. The behaviour at the pins is fixed in the interface
 description and the arithmetic in the specification.
 
-Every layout figure here is that of revision 2 of release 1.3 (Revision 2),
-from |run-signoff| and the hand-off views that it built, for ``cpb`` and for
-``cpb8``. Such figures appear as named slots, and all of them are listed
+Every layout figure here is that of revision 2 (Revision 2), from
+|run-signoff| and the hand-off views that it built, for ``cpb`` and for
+``cpb8``, and that of ``cpb_fast`` from the same run. The layouts of revision 2
+are those of release 1.3, byte for byte. Such figures appear as named slots, and all of them are listed
 together at the end of these notes. Rules and budgets hold whatever the run
 gives.
 
@@ -536,9 +540,113 @@ The views of revision 2 come from the ECO database into
 as the base's.
 
 From release 1.3 the abstract blocks M1 to M6 over the whole outline, where
-release 1.2 followed the block's wires shape by shape. M4 and M5 stop 0.1 um
+release 1.2 followed the block's wires shape by shape. From release 1.4 it also
+blocks the threshold-voltage implant layers over the whole outline, where
+release 1.3 followed the cells' implants, so that the two 4-lane grades share
+one abstract. The layouts did not change. M4 and M5 stop 0.1 um
 short of the edges that hold their pins, so that every pin stays open. The top
 routes over the block only on the free M7 tracks and on M8 and M9, as before.
+
+The speed grade
+---------------
+
+``cpb_fast`` is the hard macro ``cpb`` of revision 2, closed with ``clk_core``
+at 800 ps (1.25 GHz) for a decoder whose pipes run at that clock. It takes the
+place of ``cpb`` unchanged: everything above holds for it except what this
+section gives.
+
+- Outline, pins, pin order, supply pins, free M7 tracks and obstructions are
+  those of ``cpb``, and its abstract equals that of ``cpb`` (``make
+  check-views`` compares them). A top placed and routed against the abstract
+  of ``cpb`` needs no change of floorplan or routing.
+- ``clk_core`` runs at 800 ps in the functional mode. ``clk_reg`` stays at
+  4 ns, and both run at 10 ns in the shift mode. The port budgets, the
+  uncertainty (27 ps setup, 8 ps hold) and the derates are those of ``cpb``,
+  since the top's registers and wires at the pins are the same. The register
+  port's crossing bound becomes 2.8 ns (the 2.0 ns budget and one core
+  period), and that of ``rst_reg_n`` 800 ps.
+- Its function is that of revision 2 (Revision 2): the ID register reads
+  0x43504202, as in ``cpb_eco``. Latency is 26 cycles (20.8 ns) and a 64x64
+  block takes 1,056 cycles (845 ns), as the workload run measured.
+- The port registers lie within |fast-port-skew| of the mean arrival at SS in
+  the functional mode.
+
+A chip links the views of exactly one 4-lane grade. Both grades are the macro
+``cpb``, with the same Liberty cell and GDS top cell, so a library that held
+both would link whichever it read first and could time a 1.25 GHz top on the
+1.125 GHz views or build it with the other layout. The grades' views are kept
+apart as libraries of their own: the Liberty libraries of ``cpb_fast`` are
+named ``cpb_fast_ss`` and ``cpb_fast_ff`` (``cpb_ss`` and ``cpb_ff`` for
+``cpb``), its views lie in ``build/cpb_fast/flow`` under the file names of
+``cpb``, and ``make check-views`` holds each view to its grade's library name.
+
+.. list-table:: Clock insertion delay of ``cpb_fast``, from the pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS, latest and earliest
+     - FF, latest and earliest
+   * - ``clk_core``
+     - |fast-ss-insertion-core|
+     - |fast-ff-insertion-core|
+   * - ``clk_reg``
+     - |fast-ss-insertion-reg|
+     - |fast-ff-insertion-reg|
+
+The earliest ``clk_core`` arrivals are the buffer macros' read clocks, whose
+gates are fed two levels above the leaf buffers so that each comes ahead of
+the flops that its read data feeds. The flops themselves arrive as in ``cpb``.
+The SS view's ``minimum_period`` of ``clk_core`` is |fast-min-period|, the
+27 ps setup uncertainty included.
+
+.. list-table:: Static IR drop of ``cpb_fast``, 3% per rail
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block, from its M9 pins
+     - Left for the top's grid, to those pins
+   * - VDD
+     - |fast-ir-vdd|
+     - |fast-ir-top-vdd|
+   * - VSS
+     - |fast-ir-vss|
+     - |fast-ir-top-vss|
+
+Each instance of ``cpb_fast`` draws |fast-power| on the workload run at the
+typical corner, |fast-power-macros| of it in the four buffer macros, against
+the grade's 50 mW. Both figures and the drop rest on the buffer macro's
+typical-only model, and they are estimates.
+
+.. list-table:: ``cpb_fast`` against ``cpb`` (sign-off figures of |run-signoff|)
+   :header-rows: 1
+
+   * - Figure
+     - ``cpb`` (revision 2)
+     - ``cpb_fast``
+   * - ``clk_core`` period
+     - 889 ps
+     - 800 ps
+   * - worst setup slack at SS, hold slack at FF
+     - |eco-setup|, |eco-hold|
+     - |fast-setup|, |fast-hold|
+   * - SS view's ``minimum_period`` of ``clk_core``
+     - |eco-min-period|
+     - |fast-min-period|
+   * - workload power at TT (estimate)
+     - |eco-power|
+     - |fast-power|
+   * - cells after synthesis
+     - |eco-synth-cells|
+     - |fast-synth-cells|
+   * - SLVT share of cells
+     - |eco-slvt|
+     - |fast-slvt|
+   * - hold buffers
+     - |eco-hold-buffers|
+     - |fast-hold-buffers|
+   * - utilization at the end
+     - |eco-utilization|
+     - |fast-utilization|
 
 Hand-off views
 --------------
@@ -551,6 +659,9 @@ into it. The table names the files of ``cpb``. Those of ``cpb8`` carry its name
 instead (``cpb8.gds``, ``cpb8.lef``, ``cpb8_ss.lib``, ``cpb8_ff.lib``,
 ``cpb8.v``, ``cpb8_ss.spef``, ``cpb8_ff.spef``, ``cpb8_func.sdc`` and
 ``cpb8_shift.sdc``), and each holds and leaves out the same as its counterpart.
+``make BLOCK=cpb_fast`` writes those of the speed grade into
+``build/cpb_fast/flow`` under the file names of ``cpb``, with the Liberty
+libraries named ``cpb_fast_ss`` and ``cpb_fast_ff``.
 
 .. list-table::
    :header-rows: 1
@@ -568,9 +679,9 @@ instead (``cpb8.gds``, ``cpb8.lef``, ``cpb8_ss.lib``, ``cpb8_ff.lib``,
    * - LEF
      - ``cpb.lef``
      - outline, pins, VDD and VSS on M8 and M9, obstructions on M1 to M6
-       over the whole outline (M4 and M5 stopping 0.1 um short of their pin
-       edges) and on M8 over the core, M7 open on the free tracks only, M9
-       open between the supply pairs
+       and the implant layers over the whole outline (M4 and M5 stopping
+       0.1 um short of their pin edges) and on M8 over the core, M7 open on
+       the free tracks only, M9 open between the supply pairs
      - the block's wiring
    * - Liberty
      - ``cpb_ss.lib``, ``cpb_ff.lib``
@@ -609,7 +720,7 @@ Figures of the sign-off run
 The figures above are these, read from the sign-off report and the hand-off
 views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 
-.. |run-signoff| replace:: run 33 of the run records, the release run of release 1.3 (tag v1.3)
+.. |run-signoff| replace:: run 39 of the run records, the release run of release 1.4 (tag v1.4)
 .. |fig-die-width| replace:: 154.440 um
 .. |fig-die-height| replace:: 118.800 um
 .. |fig-m7-free-count| replace:: 805
@@ -650,3 +761,29 @@ views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 .. |fig8-power-macros| replace:: 30.7 mW
 .. |fig8-block-cycles| replace:: 528
 .. |fig8-chain-lengths| replace:: 1,958 for chains 0 to 6 and 1,956 for chain 7
+.. |fast-port-skew| replace:: 6.7 ps
+.. |fast-ss-insertion-core| replace:: 186 to 255 ps
+.. |fast-ff-insertion-core| replace:: 111 to 153 ps
+.. |fast-ss-insertion-reg| replace:: 281 to 287 ps
+.. |fast-ff-insertion-reg| replace:: 166 to 169 ps
+.. |fast-min-period| replace:: 786.4 ps
+.. |fast-ir-vdd| replace:: 1.58% (11.1 mV)
+.. |fast-ir-vss| replace:: 1.43% (10.0 mV)
+.. |fast-ir-top-vdd| replace:: 1.42% (9.9 mV)
+.. |fast-ir-top-vss| replace:: 1.57% (11.0 mV)
+.. |fast-power| replace:: 43.3 mW
+.. |fast-power-macros| replace:: 21.3 mW
+.. |fast-setup| replace:: +18.3 ps
+.. |fast-hold| replace:: +8.5 ps
+.. |fast-synth-cells| replace:: 49,402
+.. |fast-slvt| replace:: 14.0%
+.. |fast-hold-buffers| replace:: 1,068
+.. |fast-utilization| replace:: 58.4%
+.. |eco-setup| replace:: +25.7 ps
+.. |eco-hold| replace:: +5.8 ps
+.. |eco-min-period| replace:: 867.5 ps
+.. |eco-power| replace:: 40.1 mW
+.. |eco-synth-cells| replace:: 47,924
+.. |eco-slvt| replace:: 8.2%
+.. |eco-hold-buffers| replace:: 748
+.. |eco-utilization| replace:: 57.9%

@@ -20,9 +20,9 @@ differently, this note says so.
 of revision 2 with ``clk_core`` at 800 ps. Its pins, pin positions, outline,
 port budgets, cycle behaviour and register map are those of revision 2 of
 ``cpb``, and only the clock period differs. Where this note speaks of ``cpb``,
-it holds for ``cpb_fast`` too. The ID register reads 0x43504202 in both, since
-the grade is a build of the same revision, and the timing views tell the grades
-apart (Integration).
+it holds for ``cpb_fast`` too, and "the faster grade" still means ``cpb8``.
+The ID register reads 0x43504202 in both, since the grade is a build of the
+same revision, and only the timing views tell the grades apart (Integration).
 
 Ports
 -----

@@ -976,7 +976,7 @@ the 25 fF pin itself gives a clock slew of about 260 ps against the 60 ps
 limit and arrives about 165 ps late at SS, and 30 ps more at SS on a read
 clock takes the worst path (macro 2's read data into the mask weights)
 negative. The stage reports each macro clock pin's arrival against its flops
-at SS and FF. In the speed grade the read clock gates hang two levels above
+at SS and FF. In the speed grade the read clock gates are fed two levels above
 the leaf buffers, so that each read clock pin comes ahead of the flops that its
 read data feeds (Speed grade).
 
@@ -1318,15 +1318,16 @@ settings (``flow/blocks/cpb_fast.mk``) and the mode variables of its sign-off
 configuration (``signoff/cpb_fast.toml``) set to 800. Every step that only
 this grade takes is keyed on a setting of ``flow/blocks/cpb_fast.mk`` whose
 default is the released behaviour, so ``cpb``, ``cpb8``, ``cpb_eco`` and
-``cpb8_eco`` rebuild unchanged.
+``cpb8_eco`` rebuild with the layouts of release 1.3. Their abstracts now also
+block the implant layers (Views).
 
 Where the time goes
 ~~~~~~~~~~~~~~~~~~~
 
 The budgets start from the 1.3 layout of ``cpb``, timed at SS with the
-parasitics of its sign-off and the clock at 800 ps (``flow/speed_report.tcl``;
-the port budgets stay, and no port is among the failing endpoints). Its worst
-setup slack is -63.2 ps, the total negative slack -14.9 ns over 516 failing
+parasitics of its sign-off and the clock at 800 ps, with the port budgets as
+they stand (``flow/speed_report.tcl``). No port is among the failing endpoints.
+The layout's worst setup slack is -63.2 ps, the total negative slack -14.9 ns over 516 failing
 endpoints. At 833 ps the figures are -30.2 ps, -2.8 ns and 229 endpoints.
 
 .. list-table:: Failing endpoints of the 1.3 layout by unit
@@ -1378,9 +1379,8 @@ endpoints. At 833 ps the figures are -30.2 ps, -2.8 ns and 229 endpoints.
      - 229
      - -30.2 ps
 
-The failures spread over every datapath unit, so the pipeline is balanced and
-the push is broad, not one path. The worst path of each unit has 17 to 23
-stages, and its launch clock comes 32 to 51 ps after its capture clock at SS,
+Every datapath unit fails by 50 to 63 ps, and no single path dominates. The
+worst path of each unit has 18 to 23 stages, and its launch clock comes 32 to 51 ps after its capture clock at SS,
 of which 9 to 25 ps is reconvergence pessimism that the timer gives back.
 
 .. list-table:: Worst path of each unit at 800 ps
@@ -1436,15 +1436,15 @@ more. The tree is budgeted at that:
   which the tree builder already holds within its 20 ps bound, and a shorter
   insertion delay is the only lever left for it.
 
-Cells and synthesis. The rest, 35 to 60 ps on the worst paths and more in
-total, comes from synthesis at 800 ps and the threshold-voltage mix. At SS an
-LVT cell is about 20% faster than its RVT twin and an SLVT cell about 16%
-faster than its LVT twin, with the same footprint. The solver's worst path
-has 400 ps in RVT cells, which as LVT gain 80 ps; the mask path has 266 ps in
+Cells and synthesis. The rest, 27 ps on the mask path and 44 to 63 ps on the
+datapath paths, comes from synthesis at 800 ps and the threshold-voltage mix. At SS an
+LVT cell is about 20% faster than its RVT counterpart and an SLVT cell about
+16% faster than its LVT counterpart, with the same footprint. The solver's worst path
+has 400 ps in RVT cells, which as LVT gain 80 ps. The mask path has 266 ps in
 LVT cells, which as SLVT gain 43 ps beside the clock's 31 ps. Synthesis at
 800 ps builds the adders, multipliers and sum trees for the period and maps
 each cone to the flavour its slack needs, LVT and RVT at one price and SLVT at
-a leakage price; the layout's repair swaps flavours before it sizes up.
+a leakage price. The layout's repair swaps flavours before it sizes up.
 
 SLVT share. In the 1.3 layout 15,849 of 54,963 cells (28.8%) lie on a failing
 path at 800 ps, 2,879 of them SLVT already, and SLVT is 8.0% of all cells. Made
@@ -1467,8 +1467,8 @@ threshold-voltage swaps, which keep the footprint, before upsizing.
 
 Power. ``cpb`` takes 40.1 mW on the workload at TT, 0.58 mW of it leakage.
 The dynamic part scales with the clock to 43.9 mW. Leakage follows the SLVT
-share (an SLVT inverter leaks ten times its LVT twin at TT, and an LVT one ten
-times its RVT twin): at an SLVT share of 20% it stays under 1.5 mW. A tighter
+share (at TT an SLVT inverter leaks ten times as much as an LVT one, and an LVT
+inverter ten times as much as an RVT one): at an SLVT share of 20% it stays under 1.5 mW. A tighter
 tree and the moved read clocks add a few buffers, well under 0.5 mW. The
 expected figure is about 45 mW against the goal of 50 mW, an estimate like
 ``cpb``'s, since the macros have a typical-only model.
@@ -1476,16 +1476,16 @@ expected figure is about 45 mW against the goal of 50 mW, an estimate like
 .. list-table:: Budgets of the speed grade
    :header-rows: 1
 
-   * - Lever
+   * - Item
      - Budget
      - Measured by
    * - clock tree
      - read clocks at or before their flops at SS (31.5 ps on the macro read
-       paths); 0 to 7 ps on the datapath paths
-     - the clock-tree stage's read clock report; the speed report's launch
-       and capture arrivals
+       paths), 0 to 7 ps on the datapath paths
+     - the clock-tree stage's read clock report, and the speed report's
+       launch and capture arrivals
    * - synthesis and flavours
-     - the rest of each gap, 35 to 60 ps
+     - the rest of each gap, 27 to 63 ps
      - the speed report's worst path by unit
    * - SLVT share
      - at most 20% of cells (cap 32%)
@@ -1506,9 +1506,9 @@ Views
 The grade's views are those of the hard macro ``cpb``: GDS, LEF, netlist,
 SPEF, SDC of both modes and Liberty at SS and FF, in ``build/cpb_fast/flow``.
 The LEF equals that of ``cpb`` in outline, pins and obstructions, which the
-project's views check compares. The abstracts of both 4-lane grades block the
+project's views check compares. The abstracts of every grade block the
 threshold-voltage implant layers over the die, as they block M1 to M6, since
 those shapes follow the cells' flavours. The Liberty libraries are named
 ``cpb_fast_ss`` and ``cpb_fast_ff``, against ``cpb_ss`` and ``cpb_ff``, so
-that a library of views names the grade it holds; the cell is ``cpb`` in both.
+that a library of views names the grade it holds. The cell is ``cpb`` in both.
 A chip links the views of exactly one 4-lane grade.
