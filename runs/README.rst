@@ -4,7 +4,8 @@ Runs
 Runs 1 to 10 built the 8-lane block, the faster grade, as the only level. Its last layout (run 10) signed off,
 and the rows stay as its history. Runs 11 to 22 build the 4-lane block ``cpb``, and from run 23 the 8-lane grade
 is laid out again as a block of its own, ``cpb8``, in release 1.2. Runs 25 to 33 put spare cells into both bases
-and make revision 2 of each grade by a metal-only ECO, in release 1.3.
+and make revision 2 of each grade by a metal-only ECO, in release 1.3. Runs 34 to 39 close the 1.25 GHz grade
+``cpb_fast`` and release it with the others, in release 1.4.
 
 Each row is one run of the layout flow from the placed database on. Netlist A was synthesized before the RTL
 timing fixes, B part way through them, C from the RTL with all of them, D after the read data register of the
@@ -523,6 +524,111 @@ keeps. The columns are those of release 1.2.
      - 57.9%, 57.8%
      - `Release 1.3`_
 
+Release 1.4
+-----------
+
+Runs 34 to 38 lay out the speed grade ``cpb_fast``, and run 39 is the release run of all five configurations.
+Netlist F4 is the patched copy of revision 2 synthesized at 800 ps. Setup is the flow's at SS and hold its at FF,
+extracted after routing, against the 800 ps clock, and the utilization is the final layout's. Run 39 gives ``cpb``,
+``cpb8`` and ``cpb_fast`` in that order. The columns are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 34
+     - F4
+     - first layout at 800 ps: synthesis at 800 ps, tree and placement as in ``cpb``
+     - hand-off views; sign-off slack and electrical
+     - +16.1
+     - +12.6
+     - 0
+     - +9.6
+     - 1,127
+     - 0
+     - 0
+     - 58.5%
+     - `Release 1.4`_
+   * - 35
+     - F4
+     - read clock gates two levels above the leaf buffers, skew bound 10 ps
+     - hand-off views; sign-off slack, electrical, clocks and constraints
+     - +16.1
+     - +13.6
+     - 0
+     - +8.5
+     - 1,068
+     - 0
+     - 0
+     - 58.4%
+     - `Release 1.4`_
+   * - 36
+     - F4
+     - as run 35 with an SLVT tree (scratch clone), not taken
+     - hand-off views
+     - +16.1
+     - +9.2
+     - 0
+     - +8.6
+     - 1,297
+     - 0
+     - 0
+     - 58.4%
+     - `Release 1.4`_
+   * - 37
+     - F4
+     - as run 35 with the skew bound at 20 ps (scratch clone): final DEF equal to run 35's
+     - hand-off views
+     - +16.1
+     - +13.6
+     - 0
+     - +8.5
+     - 1,068
+     - 0
+     - 0
+     - 58.4%
+     - `Release 1.4`_
+   * - 38
+     - F4
+     - none: run 35's layout rebuilt at commit 410e7be
+     - hand-off views, sign-off with ``--record`` and the own checks
+     - +16.1
+     - +13.6
+     - 0
+     - +8.5
+     - 1,068
+     - 0
+     - 0
+     - 58.4%
+     - `Release 1.4`_
+   * - 39
+     - J4, J8, ECO, F4
+     - none: the release run of commit 6a30868, all five configurations from a clean clone
+     - hand-off views, sign-off (``make signoff``) and release, at all five configurations
+     - +14.1, +8.1, +16.1
+     - +21.6, +21.4, +13.6
+     - 0
+     - +4.7, +11.4, +8.5
+     - 748, 1,357, 1,068
+     - 0
+     - 0
+     - 57.9%, 57.8%, 58.4%
+     - `Release 1.4`_
+
+
+.. _Release 1.4: release_1_4.rst
 .. _Release 1.3: release_1_3.rst
 .. _Release 1.2: release_1_2.rst
 .. _Release 1.1: release_1_1.rst
@@ -544,8 +650,11 @@ clocks and scan chains stitched by clock gate", with the report lines of its rel
 record is "Release 1.2: the 8-lane grade cpb8 beside cpb", with the report lines of its release run for both
 blocks in ``signoff_report_1_2.txt`` and ``release_report_1_2.txt``. Release 1.3's record is "Release 1.3:
 spare cells and revision 2", with the report lines of its release run for all four configurations in
-``signoff_report_1_3.txt`` and ``release_report_1_3.txt``. The layout pictures are drawn by ``make
+``signoff_report_1_3.txt`` and ``release_report_1_3.txt``. Release 1.4's record is "Release 1.4: the 1.25 GHz
+speed grade cpb_fast", with the report lines of its release run for all five configurations in
+``signoff_report_1_4.txt`` and ``release_report_1_4.txt``. The layout pictures are drawn by ``make
 picture``: ``cpb_layout.png`` is the 4-lane block of release 1.1 from run 19, which runs 20 and 24 rebuilt the
 same, and ``cpb8_layout.png`` the 8-lane block from run 23, which run 24 rebuilt the same. ``cpb_eco_layout.png``
 and ``cpb8_eco_layout.png`` are revision 2 of each grade from the release run of 1.3 (run 33), with the spare
-cells drawn in blue and those that the ECO used in green.
+cells drawn in blue and those that the ECO used in green. ``cpb_fast_layout.png`` is the speed grade from the
+release run of 1.4 (run 39), whose final DEF equals run 38's.
