@@ -12,18 +12,18 @@ else
 BLOCK_SETTINGS := flow/blocks/$(BLOCK).mk
 endif
 
-# SPEED GRADE
-# Settings that only a speed grade gives. Left unset, each step keeps the released behaviour: the constraints'
-# period of 889 ps, synthesis at medium effort, the read clock gates one level above the leaf buffers, an LVT
-# tree, the floorplan check's released utilization bounds and Liberty libraries named after the design. Each is
-# cleared before the block's settings are read, so that one taken from the environment, or from the make of
-# another block that calls this one, never reaches a block that does not set it; only those that the block sets
-# are passed to the steps.
-SPEED_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
-    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR
-$(foreach setting,$(SPEED_SETTINGS),$(eval $(setting) :=))
+# GRADE SETTINGS
+# Settings that only the speed grade or the compact derivative gives. Left unset, each step keeps the released
+# behaviour: the constraints' period of 889 ps, synthesis at medium effort, the read clock gates one level above
+# the leaf buffers, an LVT tree, placement at a target density of 0.62, the floorplan check's released utilization
+# bounds and Liberty libraries named after the design. Each is cleared before the block's settings are read, so
+# that one taken from the environment, or from the make of another block that calls this one, never reaches a
+# block that does not set it; only those that the block sets are passed to the steps.
+GRADE_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
+    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR PLACE_DENSITY
+$(foreach setting,$(GRADE_SETTINGS),$(eval $(setting) :=))
 include $(BLOCK_SETTINGS)
-$(foreach setting,$(SPEED_SETTINGS),$(if $($(setting)),$(eval export $(setting)),$(eval unexport $(setting))))
+$(foreach setting,$(GRADE_SETTINGS),$(if $($(setting)),$(eval export $(setting)),$(eval unexport $(setting))))
 include tools/tools.mk
 
 BUILD := build/$(BLOCK)

@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage floorplan
 
 # FIRST PLACEMENT
+# The target density of the released grades, unless the block's settings give its own (PLACE_DENSITY).
 set density 0.62
+if {[info exists ::env(PLACE_DENSITY)]} {
+    set density $::env(PLACE_DENSITY)
+}
 global_placement -timing_driven -routability_driven -density $density
 
 # SCAN CHAINS
