@@ -4,7 +4,8 @@
 # BLOCK
 # make BLOCK=cpb8 builds the 8-lane grade. Each block has its settings in flow/blocks and its own build folder.
 # make BLOCK=cpb_eco or cpb8_eco builds revision 2 of a grade by the metal-only ECO on that grade's base, with
-# settings in eco/. make BLOCK=cpb_fast builds the 1.25 GHz grade of the 4-lane block from revision 2's RTL.
+# settings in eco/. make BLOCK=cpb_fast builds the 1.25 GHz grade of the 4-lane block from revision 2's RTL, and
+# make BLOCK=cpb_compact the compact derivative of the 4-lane block, from revision 2's RTL in an outline of its own.
 BLOCK ?= cpb
 ifneq ($(filter %_eco,$(BLOCK)),)
 BLOCK_SETTINGS := eco/$(BLOCK).mk
@@ -225,6 +226,34 @@ check-abstract-fault: $(FLOW_DIR)/$(DESIGN).lef abstract-reference
 	@$(call fault_line,one pin of the abstract moved,$(FAULTS)/abstract.txt,FAIL  pins,python3 \
 	    tests/check_lef_equal.py $(ABSTRACT_REFERENCE) $(FAULTS)/$(DESIGN).lef)
 
+# A derivative in an outline of its own keeps the pin plan of the grade named by PIN_PLAN_BLOCK: the same pins, with
+# the same directions, uses and layers, on the same edges in the same order. The check fails on an abstract with
+# two pins of the west edge swapped.
+ifdef PIN_PLAN_BLOCK
+check-views: check-pin-plan
+check-views-fault: check-pin-plan-fault
+endif
+PIN_PLAN_REFERENCE := build/$(PIN_PLAN_BLOCK)/flow/$(DESIGN).lef
+.PHONY: check-pin-plan check-pin-plan-fault pin-plan-reference
+pin-plan-reference:
+	@$(MAKE) --no-print-directory BLOCK=$(PIN_PLAN_BLOCK) $(PIN_PLAN_REFERENCE)
+
+check-pin-plan: $(FLOW_DIR)/$(DESIGN).lef pin-plan-reference
+	@$(call check_line,pins$(comma) edges and pin order equal to $(PIN_PLAN_BLOCK)'s in an outline of its own,$(CHECKS)/pin_plan.txt,python3 \
+	    tests/check_pin_plan.py $(PIN_PLAN_REFERENCE) $(FLOW_DIR)/$(DESIGN).lef)
+
+check-pin-plan-fault: $(FLOW_DIR)/$(DESIGN).lef pin-plan-reference
+	@mkdir -p $(FAULTS)
+	@awk -v a='pred0_data[0]' -v b='pred1_data[0]' \
+	    'NR == FNR {if ($$1 == "PIN") pin = $$2; if ($$1 == "RECT" && (pin == a || pin == b) && !(pin in rect)) rect[pin] = $$0; next} \
+	    $$1 == "PIN" {pin = $$2} \
+	    $$1 == "RECT" && pin == a && !done_a {print rect[b]; done_a = 1; next} \
+	    $$1 == "RECT" && pin == b && !done_b {print rect[a]; done_b = 1; next} {print}' \
+	    $(FLOW_DIR)/$(DESIGN).lef $(FLOW_DIR)/$(DESIGN).lef > $(FAULTS)/pin_plan_$(DESIGN).lef
+	@! cmp -s $(FLOW_DIR)/$(DESIGN).lef $(FAULTS)/pin_plan_$(DESIGN).lef
+	@$(call fault_line,two pins of the west edge swapped,$(FAULTS)/pin_plan.txt,FAIL  pin order on the west edge,python3 \
+	    tests/check_pin_plan.py $(PIN_PLAN_REFERENCE) $(FAULTS)/pin_plan_$(DESIGN).lef)
+
 # CHECKS
 check: $(LAYOUT_CHECK_INPUT)
 	openroad -no_init -exit tests/check_floorplan.tcl
@@ -233,12 +262,12 @@ early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early
 
 # The sign-off command judges the block, then the project's own checks run on the final layout. Both must pass.
-# make signoff does so for both grades, for revision 2 of each and for the speed grade, make signoff-block for BLOCK
-# alone.
+# make signoff does so for both grades, for revision 2 of each, for the speed grade and for the compact derivative,
+# make signoff-block for BLOCK alone.
 .PHONY: signoff-block
 signoff:
 	@status=0; \
-	for block in cpb cpb8 cpb_eco cpb8_eco cpb_fast; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
+	for block in cpb cpb8 cpb_eco cpb8_eco cpb_fast cpb_compact; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
 	exit $$status
 
 signoff-block: finish picture
@@ -262,10 +291,10 @@ FORCE:
 # then at each block, side by side: the lock, design, bench, coverage and mutants by the sign-off command, the flow
 # through global placement with its checks, the early sign-off of the placed design and equivalence of the placed
 # netlist with the RTL. At revision 2 of each grade the lock, design, bench, coverage and mutants run on the
-# patched copy, and the speed grade runs all of the block checks on it.
+# patched copy, and the speed grade and the compact derivative run all of the block checks on it.
 .PHONY: test model-test cases-check function
 test:
-	tests/run_checks.sh model-test cases-check -- cpb cpb8 cpb_eco cpb8_eco cpb_fast
+	tests/run_checks.sh model-test cases-check -- cpb cpb8 cpb_eco cpb8_eco cpb_fast cpb_compact
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

@@ -2,7 +2,7 @@
 # Runs the project's checks, one line each, and ends with the pass and fail counts. The checks before -- run first,
 # one after another. Each block named after -- then runs its own checks beside the other blocks: function beside
 # the flow, and the flow's checks in order. A revision 2 block (NAME_eco) runs function alone, on the patched copy;
-# the speed grade cpb_fast runs everything, on the patched copy.
+# the speed grade cpb_fast and the compact derivative cpb_compact run everything, on the patched copy.
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
@@ -36,9 +36,10 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 shift
 
-# The revision 2 blocks and the speed grade share one patched copy, made once before the blocks run side by side.
+# The revision 2 blocks, the speed grade and the compact derivative share one patched copy, made once before the
+# blocks run side by side.
 case " $* " in
-    *_eco\ *|*\ cpb_fast\ *)
+    *_eco\ *|*\ cpb_fast\ *|*\ cpb_compact\ *)
         if ! make revision2 > build/ci/revision2.log 2>&1; then
             echo "run_checks: the patched copy of revision 2 could not be made, last lines of build/ci/revision2.log:"
             tail -n 15 build/ci/revision2.log | sed 's/^/    /'
