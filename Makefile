@@ -438,6 +438,18 @@ $(FLOW_DIR)/$(DESIGN)_units.png: $(FLOW_DIR)/$(DESIGN).gds flow/picture_dump.tcl
 	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/instances.txt -rd top=$(DESIGN) \
 	    -rd out=$(abspath $@)
 
+# CONGESTION PICTURE
+# The routing demand of the global route's guides per gcell, as a share of the tracks left to the block, for the run
+# records: runs/cpb_compact_congestion.png is a copy of the compact derivative's.
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_DIR)/$(DESIGN)_congestion.png
+$(FLOW_DIR)/$(DESIGN)_congestion.png: $(FLOW_DIR)/route.odb flow/route_guides.tcl flow/congestion_picture.py
+	$(ROUTER) flow/route_guides.tcl > $(FLOW_DIR)/route_guides.log 2>&1
+	klayout -zz -r flow/congestion_picture.py -rd guides=$(FLOW_DIR)/route.guides -rd grid=$(FLOW_DIR)/route_grid.txt \
+	    -rd out=$(abspath $@) -rd title="$(BLOCK): global route demand per gcell, share of tracks" \
+	    > $(FLOW_DIR)/congestion.log 2>&1
+	@cat $(FLOW_DIR)/congestion.log
+
 # BENCH IN THE FOUR-STATE SIMULATOR
 # The sign-off command runs every bench run itself. This runs one of them, make sim TEST=NAME, in four states, on
 # the patched copy at a revision 2 block.
