@@ -424,7 +424,7 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
 	$(call fault_line,floorplan faults (macro off the core edge$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
-	$(call fault_line,spare faults (two islands moved onto a third$(comma) a gate made SLVT$(comma) an input off its tie),$(FAULTS)/spares.txt,$(SPARES_FINDINGS),$(call layout_check_run,tests/check_spares.tcl,$(FAULTS)/spares.def)) || status=1; \
+	$(call fault_line,spare faults (the centre island and those near a control register moved onto another$(comma) a gate made SLVT$(comma) an input off its tie),$(FAULTS)/spares.txt,$(SPARES_FINDINGS),$(call layout_check_run,tests/check_spares.tcl,$(FAULTS)/spares.def)) || status=1; \
 	$(call fault_line,utilization bounds of 0 to 1% after placement and at the end,$(FAULTS)/utilization.txt,$(UTILIZATION_FINDINGS),test -f $(LAYOUT_DEF) && UTILIZATION_PLACED="0 1" UTILIZATION_FINAL="0 1" CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit tests/check_floorplan.tcl) || status=1; \
 	$(if $(BASE_BLOCK),$(MAKE) --no-print-directory eco-wiring-fault || status=1;) \
 	exit $$status

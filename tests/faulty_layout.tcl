@@ -251,9 +251,17 @@ if {$::env(FAULT) eq "spares"} {
     lassign [$register getLocation] register_x register_y
     set last [lindex [lsort -integer [dict keys $islands]] end]
     lassign [[lindex [dict get $islands $last] 0] getLocation] last_x last_y
-    foreach island [lsort -unique [list \
-        [nearest_island $islands [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]] \
-        [nearest_island $islands $register_x $register_y]]] {
+    # The island nearest the core's centre, and every island within reach of the control register, so that the
+    # register is left without a control island wherever the layout puts it.
+    set moved [list [nearest_island $islands [expr {([$core xMin] + [$core xMax]) / 2}] \
+        [expr {([$core yMin] + [$core yMax]) / 2}]]]
+    set reach [expr {13.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    dict for {island insts} $islands {
+        if {$island != $last && [island_distance $insts $register_x $register_y] <= $reach} {
+            lappend moved $island
+        }
+    }
+    foreach island [lsort -unique -integer $moved] {
         foreach inst [dict get $islands $island] {
             $inst setPlacementStatus PLACED
             $inst setLocation $last_x $last_y
