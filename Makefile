@@ -438,6 +438,12 @@ $(FLOW_DIR)/$(DESIGN)_units.png: $(FLOW_DIR)/$(DESIGN).gds flow/picture_dump.tcl
 	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/instances.txt -rd top=$(DESIGN) \
 	    -rd out=$(abspath $@)
 
+# ROW BUDGET
+# The rows' area of the floorplan against the movable cells, and the density floor that placement must clear.
+.PHONY: row-budget
+row-budget: $(FLOW_DIR)/floorplan.odb
+	@$(ROUTER) flow/row_budget.tcl 2>&1 | grep '^row budget'
+
 # CONGESTION PICTURE
 # The routing demand of the global route's guides per gcell, as a share of the tracks left to the block, for the run
 # records: runs/cpb_compact_congestion.png is a copy of the compact derivative's.
