@@ -1512,3 +1512,251 @@ those shapes follow the cells' flavours. The Liberty libraries are named
 ``cpb_fast_ss`` and ``cpb_fast_ff``, against ``cpb_ss`` and ``cpb_ff``, so
 that a library of views names the grade it holds. The cell is ``cpb`` in both.
 A chip links the views of exactly one 4-lane grade.
+
+Compact derivative
+------------------
+
+``cpb_compact`` is the compact derivative of the 4-lane block, for a decoder
+whose floorplan has less room per pipe. It is the hard macro ``cpb`` of
+revision 2 at 1.125 GHz, built from the same RTL and bench as ``cpb_eco`` and
+``cpb_fast`` (the frozen ``rtl/`` with revision 2's patch), with the same cycle
+behaviour, the same clocks and the same pins on the same edges in the same
+order, in an outline of its own of at most 15,594 um2, 85% of the 18,347 um2
+of ``cpb``. Its area comes from the floorplan and placement alone: the RTL,
+the bench and the clock stay as they are, and no timing exception is added.
+``cpb`` stays as released, at its outline of 54% starting utilization. The
+derivative starts at 64%: that outline is its own requirement, tighter than
+that of ``cpb``, and it does not claim the 54% start of the Floorplan section.
+
+.. list-table:: Targets of the compact derivative
+   :header-rows: 1
+
+   * - Target
+     - ``cpb``
+     - ``cpb_compact``
+   * - die area
+     - 18,347 um2 (154.440 x 118.800 um), 54% at the start
+     - at most 15,594 um2, at 1.3:1, 64% at the start
+   * - ``clk_core``, ``clk_reg``, ports, scan shift
+     - 889 ps and 4 ns; 360, 445 and 360 ps and 2.0 ns; 100 MHz
+     - unchanged
+   * - pins
+     - the pin plan of the Floorplan section
+     - the same pins on the same edges in the same order, in lane bands
+   * - workload power at TT, IR drop, hold buffers
+     - at most 45 mW, 3% per rail, 1,500
+     - unchanged
+   * - SLVT, fanout, scan, gating, layers, spare cells
+     - the targets of the Floorplan, Clocking and Spare cells sections
+     - unchanged
+
+Every step that only the derivative takes is keyed on a setting of
+``flow/blocks/cpb_compact.mk`` whose default is the released behaviour: the
+placement's target density (``PLACE_DENSITY``, 0.62 when unset), the floorplan
+check's utilization bounds, the Liberty library names and the pin plan that
+its views check compares (``PIN_PLAN_BLOCK``). The Makefile clears the first
+three before a block's own settings are read, with the speed grade's, so that
+``cpb``, ``cpb8``, ``cpb_eco``, ``cpb8_eco`` and ``cpb_fast`` keep the layouts
+of release 1.4. The outline is in rows and sites, as for every block.
+
+Outline of cpb_compact
+~~~~~~~~~~~~~~~~~~~~~~
+
+By the rule of the Floorplan section, at 64%: the revision 2 netlist at 889 ps
+(47,924 cells, the netlist of ``cpb_eco``) counts 9,569.7 um2 with its flops
+at scan size and the four macros, so the core needs 14,953 um2. With the die at
+1.3:1 inside the 1.08 um margin, 397 rows give a core 107.190 um high and
+139.995 um wide, which rounds up to 2,593 sites; 396 rows give 14,931 um2,
+short of the need.
+
+.. list-table:: Outline of cpb_compact
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - die
+     - 142.182 um
+     - 109.350 um
+     - 15,548 um2 (84.7% of ``cpb``'s, 46 um2 under the goal)
+   * - core (1.08 um margin, 2,593 sites by 397 rows)
+     - 140.022 um
+     - 107.190 um
+     - 15,009 um2
+
+The die's aspect is 1.3003 and the starting utilization 63.8%. The outline is
+fixed once the first layout of the derivative has routed with no overflow.
+
+Floorplan. The arrangement of ``cpb``, scaled into the outline along the data
+flow: predictions enter west, the lanes and their sum trees take the west
+half, the solver sits near the middle, the buffer macro pairs stand back to
+back 4 um east of the centre on the north and south edges, with the mask and
+blend logic east of them, and the output leaves east. The macros keep their
+halos (2 um on the pin side, one row elsewhere), and their clock pins keep
+their access, since the floorplan script is that of ``cpb`` with the
+derivative's rows and sites.
+
+Density
+~~~~~~~
+
+The rows left for standard cells, measured on the derivative's floorplan:
+
+.. list-table:: Rows' area of cpb_compact
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - core
+     - 15,009 um2
+   * - rows, after the macros (936 um2) and their halos
+     - 13,830 um2
+   * - taps (2,005 cells)
+     - 58.5 um2
+   * - spare islands (63 islands, 1,212 cells)
+     - 89.5 um2
+   * - rows left for the movable cells
+     - 13,682 um2
+   * - movable cells, flops at scan size (47,924 cells)
+     - 8,633 um2
+
+The density floor is 8,633 / 13,682 = 0.631, above the 0.62 at which the
+released grades are placed, so the placer would stop at its first landing at
+that setting. The derivative is placed at a target density of 0.66: 0.029 over
+the floor, which is 397 um2 of room at that density, for the routability-driven
+placer's inflation of crowded cells and for padding. Taps, spare cells, port
+buffers and repair took ``cpb`` from 53.9% at the start to 56.9% after
+placement (5.6% more area), and the clock tree and hold buffers to 57.9% at the
+end (7.4%), so the derivative is expected at about 67.4% after placement and
+68.5% at the end. Its floorplan check's bounds are 64 to 69% after placement
+and 64 to 71% at the end, about 2 points round the expected figures.
+
+Every area lever is budgeted in um2 against the rows before it is used:
+
+.. list-table:: Area levers
+   :header-rows: 1
+
+   * - Lever
+     - Area
+     - Use
+   * - padding of one site on each side of the cells of a congested unit
+     - +0.029 um2 a cell: +87 um2 for 3,000 cells
+     - first lever, within the 397 um2 of room at 0.66
+   * - placement region for a unit whose cells spread
+     - none
+     - first levers
+   * - macro pairs moved along their edges
+     - none
+     - first levers
+   * - synthesis with area recovery
+     - about -160 um2 (the high-effort build of release 1.4)
+     - second lever
+   * - fewer spare islands
+     - at most -89.5 um2 (all of them)
+     - second lever, where the rule of Spare cells allows
+   * - uniform padding of one site on each side
+     - +1,397 um2, a floor of 0.733
+     - not used
+   * - a lower global density
+     - below the floor of 0.631 the placer cannot land
+     - not used
+   * - macro channels 2 um wider on the pin side
+     - +224 um2
+     - not used
+
+Congestion
+~~~~~~~~~~
+
+A cut across the core from north to south crosses 6,885 horizontal tracks on
+M2, M4 and M6 (2,977, 2,233 and 1,675 at pitches of 36, 48 and 64 nm), 8%
+fewer than in ``cpb``; a cut from west to east crosses 9,000 vertical tracks on
+M3, M5 and M7, of which 729 on M7 are reserved for the top, since every third
+M7 track stays free over the die (741 reserved tracks over the die's width). The
+supply straps on M2, M5 and M6 take some of these.
+
+The heaviest demand is horizontal. The 320 input bits of a column (ten samples
+of 16 bits from each prediction) enter side by side on the west edge, in lane
+bands, and cross the west half to the input stage and window. Every column
+then crosses the middle twice: its rows go east into the buffer macros as 256
+write-data bits, and come back out of the macros' read ports as 256 bits into
+the mask and blend logic east of them, beside the five column trees' sums into
+the solver and the offsets fanning out east. Well under a thousand signals thus
+cross any north-south cut, against 6,885 tracks: the block is not short of
+tracks as a whole. Congestion is local, where pins crowd: the west edge's 371
+pins on M4 and the macros' pins, all on one short edge of each macro on M4.
+
+Global routing must end with no overflow before detailed routing starts. If
+the first global route overflows, the next lever is padding of one site on
+each side of the cells of the unit or units under the overflowing gcells, as
+the congestion report and map show them, within the 397 um2 of room at 0.66;
+then a placement region for a unit whose cells the map shows spread over
+another's, then the macro pairs' positions along their edges (the pair offset
+from the centre). Only then synthesis with area recovery and fewer islands.
+The M7 reservation, the layer range and the power grid are never given up for
+area.
+
+Pins
+~~~~
+
+The derivative keeps ``cpb``'s pin plan. The prediction samples take one band
+per lane on the west edge, from 6 um below the core's north edge down to its
+south edge, and the output samples one band per lane on the east edge, from
+4 um below the core's north edge; each band's pins sit at 0.192 um on the M4
+grid, centred in the band. Pins are spread only within a band, on the grid.
+
+.. list-table:: Lane bands
+   :header-rows: 1
+
+   * - Edge, lanes
+     - Pins a band
+     - Band height ``cpb``
+     - Band height ``cpb_compact``
+     - Pins' span
+   * - west, lanes 0 and 3 (with the border rows)
+     - 96
+     - 27.66 um
+     - 25.30 um
+     - 18.43 um
+   * - west, lanes 1 and 2
+     - 64
+     - 27.66 um
+     - 25.30 um
+     - 12.29 um
+   * - east, each lane
+     - 20
+     - 28.16 um
+     - 25.80 um
+     - 3.84 um
+
+The block controls stay at the top of the west edge, the intra samples on the
+west half of the north edge, and the register port, scan, clocks and resets on
+the south edge, with ``clk_core`` at its middle. The views check compares the
+derivative's abstract with ``cpb``'s: the same pins, directions, layers and
+edges, in the same order along each edge.
+
+Spare cells of cpb_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule of the Spare cells section stands: the regular grid at 22.0 x 21.7 um
+keeps every point within 14 um of an island, and the control area, the west
+35 um over the full core height, has the denser grid at 14.0 x 12.4 um. The
+grids' points within half a pitch of the core's edge are pulled onto it, so an
+8% smaller core keeps nearly the same grid: 30 control islands and 32 regular
+ones (``cpb``: 30 and 33), and the floorplan adds one east of the south macro
+pair, where a point lay 15.0 um from the nearest island. That is 63 islands and 1,212 cells, 89.5 um2
+of the rows, about 2.3% of the placed cells, as in ``cpb``. A pitch that fits
+the smaller core more tightly would save a few islands, at most a few tens of
+um2; it is the last area lever.
+
+Power, IR drop and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bars are those of ``cpb``: at most 45 mW on the workload at TT, 3% static
+IR drop per rail with 2 mW per macro, and at most 1,500 hold buffers. The
+denser placement shortens wires: the switching power of the wires and of the
+clock tree falls a little, and the cells and macros draw the same, so the
+power is expected at or a little under ``cpb``'s 40.1 mW. The same current
+flows through a grid of the same pitch over a die 8% narrower, with straps 8%
+shorter, so the drop is expected near ``cpb``'s 1.5% and under 2%. Shorter
+wires make the fast paths faster and the clock's unshared branches shorter;
+hold repair is expected near ``cpb``'s 748 buffers, well under the bar.
