@@ -46,6 +46,15 @@ budgets. Five findings held. They carry the plan review's names S1 to S5 and
 stand last in the table, after E3, marked with the release. The earlier rows
 S1 to S4 are those of the second reading of the specification.
 
+Release 1.5 adds ``cpb_compact``, the 4-lane block of revision 2 at 1.125 GHz
+in an outline of its own, 85% of the area of ``cpb``. Its plan was read by one
+reader, given the requirements, the whole plan, the draft limits of the
+derivative and the released repository, who hunted faults of all three kinds
+and recomputed the outline, rows, sites, aspect, pin pitches, M7 tracks, IR
+drop and power. Three findings held. They carry the plan review's names R1 to
+R3 and stand last in the table, marked with the release. The earlier rows R1
+to R11 are those of the first plan review.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -541,6 +550,48 @@ S1 to S4 are those of the second reading of the specification.
        A first abstract check built ``cpb`` at 800 ps through the
        environment, with another final DEF. The settings are cleared since,
        and ``cpb`` rebuilt gives release 1.3's DEF.
+   * - R1 (1.5)
+     - The first placement stops at the fixed density. At 397 rows the rows
+       left after the halos, taps and islands hold about 13,680 um2 for about
+       8,650 um2 of movable cells, a floor of 0.632 against the placer's fixed
+       0.62. Uniform padding (+1,400 um2), wider macro channels (+226 um2) and
+       a lower density raise the floor further.
+     - high
+     - The specification (Compact derivative, Density) derives the rows'
+       area, the floor of 0.631 and the derivative's own target density of
+       0.66, a setting (``PLACE_DENSITY``) that the Makefile clears with the
+       other grade settings. Every area lever is budgeted in um2, those that
+       cost no area first, and the lever that follows an overflow of the first
+       global route is named before it.
+     - ``make BLOCK=cpb_compact row-budget`` on the floorplan, the first
+       placement and global route (run 40: placed at 0.66, no overflow after
+       3 extra rounds), and the floorplan check at the derivative's bounds
+       (66.8% placed, 68.3% final, bounds 64 to 69% and 64 to 71%), with its
+       planted utilization fault (Release 1.5)
+   * - R2 (1.5)
+     - The plan claimed every target of ``cpb`` at an outline that is not
+       ``cpb``'s: the statement of work sizes the outline at 54% starting
+       utilization, and the derivative starts at 64%.
+     - medium
+     - The derivative's outline is its own requirement, tighter than
+       ``cpb``'s, which stays released at 54%. The specification says that
+       every other target holds and that the derivative does not claim the
+       54% start.
+     - the README's targets table of ``cpb_compact`` and the locked die area
+       goal (15,548 um2 against at most 15,594 um2 in the sign-off of runs 40
+       and 41)
+   * - R3 (1.5)
+     - Pins spread over the shorter edge leave their lane bands. Lanes 0 and
+       3 carry 96 pins each, which at 0.29 um span 27.6 um against bands of
+       25.3 um, and 0.29 um is off the M4 grid.
+     - medium
+     - The pins keep ``cpb``'s plan: one band per lane at 0.192 um on the M4
+       grid, 18.4 um of the 25.3 um bands in lanes 0 and 3, spread only within
+       a band (Compact derivative, Pins).
+     - the floorplan check's pin bands at ``cpb_compact`` (prediction and
+       output pins in one band per lane, with its planted fault), the pin
+       plan check against ``cpb``'s abstract (with its planted fault), and the
+       integration notes' pin table
 
 The readers also recomputed the following and found them sound:
 
@@ -603,3 +654,13 @@ For release 1.2 the reader recomputed the following and found them sound:
 The reader also noted that the ``cpb8`` top adds a level above every instance
 name, so a constraint or script anchored at the top of ``cpb`` may match
 nothing in ``cpb8``. The specification (The 8-lane grade) says so.
+
+For release 1.5 the reader recomputed the following and found them sound:
+
+- 85% of 18,347 um2, 15,594.95 um2
+- 397 rows by 2,593 sites: a core of 140.022 x 107.190 um (15,009 um2) and a
+  die of 142.182 x 109.350 um (15,548 um2) at an aspect of 1.300, and a
+  start of 63.9% on its netlist figure (63.8% on the floorplan's)
+- about 741 M7 tracks left free for the top
+- IR drop near 1.8% and power under 40.1 mW, as estimates, and CI well under
+  20 minutes

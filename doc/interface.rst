@@ -24,6 +24,14 @@ it holds for ``cpb_fast`` too, and "the faster grade" still means ``cpb8``.
 The ID register reads 0x43504202 in both, since the grade is a build of the
 same revision, and only the timing views tell the grades apart (Integration).
 
+``cpb_compact`` is the compact derivative of the 4-lane block: the hard macro
+``cpb`` of revision 2 at 1.125 GHz in an outline of its own, 85% of the area
+of ``cpb``. Its pins, their edges and their order, its port budgets, clocks,
+cycle behaviour and register map are those of revision 2 of ``cpb``, and only
+the outline and the pins' positions along each edge differ. Where this note
+speaks of ``cpb``, it holds for ``cpb_compact`` too, with the ID register at
+0x43504202.
+
 Ports
 -----
 
@@ -679,9 +687,11 @@ Integration
 
 The decoder top places two identical instances, one in each pipe. They share
 no state, and a reset of one has no effect on the other. A chip links the views
-of exactly one 4-lane grade, ``cpb`` or ``cpb_fast``: both are the macro
-``cpb`` with the same pins and outline, and their Liberty libraries are named
-``cpb_ss`` and ``cpb_ff`` or ``cpb_fast_ss`` and ``cpb_fast_ff``. Placement, routing
+of exactly one 4-lane grade, ``cpb``, ``cpb_fast`` or ``cpb_compact``: each is
+the macro ``cpb`` with the same pins, the first two with the same outline and
+the third with its own, and their Liberty libraries are named ``cpb_ss`` and
+``cpb_ff``, ``cpb_fast_ss`` and ``cpb_fast_ff``, or ``cpb_compact_ss`` and
+``cpb_compact_ff``. Placement, routing
 over the block, power, the timing views, reset sequencing, throughput by block
 shape and test are in the integration notes (Compound prediction blender
 integration notes).

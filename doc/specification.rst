@@ -1760,3 +1760,14 @@ flows through a grid of the same pitch over a die 8% narrower, with straps 8%
 shorter, so the drop is expected near ``cpb``'s 1.5% and under 2%. Shorter
 wires make the fast paths faster and the clock's unshared branches shorter;
 hold repair is expected near ``cpb``'s 748 buffers, well under the bar.
+
+Views of cpb_compact
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views are those of the hard macro ``cpb``: GDS, LEF,
+netlist, SPEF, SDC of both modes and Liberty at SS and FF, in
+``build/cpb_compact/flow``. Its LEF has its own outline and obstructions and
+the pins of ``cpb``, with the same directions, layers and edges in the same
+order along each edge, which the project's views check compares with
+``cpb``'s abstract. The Liberty libraries are named ``cpb_compact_ss`` and
+``cpb_compact_ff``, and a chip links the views of exactly one 4-lane grade.

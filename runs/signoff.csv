@@ -47,6 +47,22 @@ cpb8_eco,setup_slack_ns,0.032768
 cpb8_eco,synth_cells,63211
 cpb8_eco,timed_endpoints,64246
 cpb8_eco,wire_length_um,350390
+cpb_compact,bench_block_cycles,1056
+cpb_compact,bench_latency_cycles,26
+cpb_compact,cell_area_um2,9250.78
+cpb_compact,core_area_um2,15009
+cpb_compact,die_area_um2,15547.6
+cpb_compact,excepted_endpoints,292
+cpb_compact,exceptions,11
+cpb_compact,hold_slack_ns,0.010257
+cpb_compact,latency_spread_cycles,0
+cpb_compact,max_delays_ns,13.778
+cpb_compact,period_ns,0.889
+cpb_compact,power_mw,40.229
+cpb_compact,setup_slack_ns,0.028447
+cpb_compact,synth_cells,47924
+cpb_compact,timed_endpoints,56072
+cpb_compact,wire_length_um,264154
 cpb_eco,bench_block_cycles,1056
 cpb_eco,bench_latency_cycles,26
 cpb_eco,cell_area_um2,9268.48
