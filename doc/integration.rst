@@ -14,13 +14,17 @@ other. These notes give what the top needs to place, route, power, time, reset
 and test the macro. They hold for every grade, and The 8-lane grade gives what
 differs for ``cpb8``. Release 1.4 adds ``cpb_fast``, the 4-lane macro ``cpb``
 of revision 2 closed at 1.25 GHz in the same outline and with the same pins,
-and The speed grade gives what differs for it. The behaviour at the pins is fixed in the interface
-description and the arithmetic in the specification.
+and The speed grade gives what differs for it. Release 1.5 adds ``cpb_compact``,
+the 4-lane macro ``cpb`` of revision 2 at 1.125 GHz in an outline of its own
+with the same pins, and The compact derivative gives what differs for it. The
+behaviour at the pins is fixed in the interface description and the arithmetic
+in the specification.
 
 Every layout figure here is that of revision 2 (Revision 2), from
 |run-signoff| and the hand-off views that it built, for ``cpb`` and for
 ``cpb8``, and that of ``cpb_fast`` from the same run. The layouts of revision 2
-are those of release 1.3, byte for byte. Such figures appear as named slots, and all of them are listed
+are those of release 1.3, byte for byte. The figures of ``cpb_compact`` are those
+of |run-signoff-compact|. Such figures appear as named slots, and all of them are listed
 together at the end of these notes. Rules and budgets hold whatever the run
 gives.
 
@@ -648,6 +652,137 @@ typical-only model, and they are estimates.
      - |eco-utilization|
      - |fast-utilization|
 
+The compact derivative
+----------------------
+
+``cpb_compact`` is the hard macro ``cpb`` of revision 2 at 1.125 GHz in an
+outline of its own, 85% of the area of ``cpb``, for a decoder whose floorplan
+has less room per pipe. Everything above holds for it except what this section
+gives.
+
+- Outline: |cmp-die-width| x |cmp-die-height| (|cmp-die-area|), at 1.3:1, with
+  the core 1.08 um inside it, against 154.440 x 118.800 um (18,347 um2) for
+  ``cpb``. Its abstract has its own size and its own obstructions.
+- Pins: the same pins, directions and layers, on the same edges in the same
+  order as ``cpb``, at the same 0.192 um pitch in the same lane bands, scaled
+  with the edges (table below). ``make check-views`` compares its abstract's
+  pin plan with ``cpb``'s. A top routed to ``cpb`` needs its wires to the
+  block's pins moved with the new band positions, in the same order.
+- Free M7 tracks: one M7 track in three over the whole outline, as in ``cpb``,
+  which gives |cmp-m7-free-count| tracks at a pitch of 0.192 um from
+  |cmp-m7-free-offset| east of the origin. The reference-fetch bus keeps the
+  tracks that fall within the smaller outline.
+- Supply pins: VDD and VSS on M8 and M9 at the pitches of ``cpb``, from the
+  same offsets, over the smaller outline.
+- Clocks, modes, port budgets, function and register map: those of revision 2
+  of ``cpb`` (``cpb_eco``), with the ID register at 0x43504202.
+  Latency is 26 cycles and a 64x64 block takes 1,056 cycles, as the workload
+  run measured.
+
+A chip links the views of exactly one 4-lane grade. ``cpb_compact`` is the
+macro ``cpb`` with the same Liberty cell and GDS top cell as ``cpb`` and
+``cpb_fast``, so its views are kept apart as a library of their own: the
+Liberty libraries are named ``cpb_compact_ss`` and ``cpb_compact_ff``, and its
+views lie in ``build/cpb_compact/flow`` under the file names of ``cpb``.
+
+.. list-table:: Pins of ``cpb_compact`` beside those of ``cpb`` (centres, um from the origin)
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - ``cpb``
+     - ``cpb_compact``
+   * - block controls (51)
+     - west, M4
+     - y 117.228 to 112.428
+     - y 107.772 to 102.972
+   * - prediction samples, lane 0 (96)
+     - west, M4
+     - y 107.100 to 88.860
+     - y 98.844 to 80.604
+   * - lane 1 (64)
+     - west, M4
+     - y 76.380 to 64.284
+     - y 70.476 to 58.380
+   * - lane 2 (64)
+     - west, M4
+     - y 48.732 to 36.636
+     - y 45.180 to 33.084
+   * - lane 3 (96)
+     - west, M4
+     - y 24.108 to 5.868
+     - y 22.956 to 4.716
+   * - intra (81)
+     - north, M5
+     - x 5.100 to 20.460
+     - x 5.100 to 20.460
+   * - ``out_valid``, ``out_start``
+     - east, M4
+     - y 117.228 and 117.036
+     - y 107.772 and 107.580
+   * - output samples, lanes 0 to 3 (20 each)
+     - east, M4
+     - y 101.580, 73.404, 45.228 and 17.100 down 3.648 um each
+     - y 93.276, 67.500, 41.676 and 15.900 down 3.648 um each
+   * - register port (75) and scan (18)
+     - south, M5
+     - x 5.100 to 19.308 and 21.468 to 24.732
+     - the same
+   * - ``rst_core_n``, ``clk_core``
+     - south, M5
+     - x 75.228 and 77.244
+     - x 69.084 and 71.100
+
+West and east pins stand on x = 0 and the east edge, north and south pins on
+y = 0 and the north edge, each 0.084 um deep into the outline.
+
+.. list-table:: ``cpb_compact`` against ``cpb`` (sign-off figures of |run-signoff-compact|)
+   :header-rows: 1
+
+   * - Figure
+     - ``cpb`` (revision 2)
+     - ``cpb_compact``
+   * - die area
+     - 18,347 um2
+     - |cmp-die-area|
+   * - utilization after placement, at the end
+     - 56.9%, |eco-utilization|
+     - |cmp-utilization-placed|, |cmp-utilization|
+   * - worst setup slack at SS, hold slack at FF
+     - |eco-setup|, |eco-hold|
+     - |cmp-setup|, |cmp-hold|
+   * - SS view's ``minimum_period`` of ``clk_core``
+     - |eco-min-period|
+     - |cmp-min-period|
+   * - workload power at TT (estimate)
+     - |eco-power|
+     - |cmp-power|
+   * - static IR drop inside the block, VDD and VSS (estimate)
+     - |fig-ir-vdd|, |fig-ir-vss|
+     - |cmp-ir-vdd|, |cmp-ir-vss|
+   * - SLVT share of cells
+     - |eco-slvt|
+     - |cmp-slvt|
+   * - hold buffers
+     - |eco-hold-buffers|
+     - |cmp-hold-buffers|
+   * - port registers from the mean clock arrival (func, SS)
+     - |fig-port-skew|
+     - |cmp-port-skew|
+
+.. list-table:: Clock insertion delay of ``cpb_compact``, from the pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS, latest and earliest
+     - FF, latest and earliest
+   * - ``clk_core``
+     - |cmp-ss-insertion-core|
+     - |cmp-ff-insertion-core|
+   * - ``clk_reg``
+     - |cmp-ss-insertion-reg|
+     - |cmp-ff-insertion-reg|
+
 Hand-off views
 --------------
 
@@ -787,3 +922,25 @@ views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 .. |eco-slvt| replace:: 8.2%
 .. |eco-hold-buffers| replace:: 748
 .. |eco-utilization| replace:: 57.9%
+
+.. |run-signoff-compact| replace:: run 41 of the run records, the sign-off of ``cpb_compact`` with ``--record``
+.. |cmp-die-width| replace:: 142.182 um
+.. |cmp-die-height| replace:: 109.350 um
+.. |cmp-die-area| replace:: 15,548 um2
+.. |cmp-m7-free-count| replace:: 741
+.. |cmp-m7-free-offset| replace:: 0.016 um
+.. |cmp-port-skew| replace:: 5.0 ps
+.. |cmp-ss-insertion-core| replace:: 218 to 256 ps
+.. |cmp-ff-insertion-core| replace:: 131 to 152 ps
+.. |cmp-ss-insertion-reg| replace:: 282 to 288 ps
+.. |cmp-ff-insertion-reg| replace:: 167 to 170 ps
+.. |cmp-min-period| replace:: 868.7 ps
+.. |cmp-ir-vdd| replace:: 1.47% (10.3 mV)
+.. |cmp-ir-vss| replace:: 1.43% (10.0 mV)
+.. |cmp-power| replace:: 40.2 mW
+.. |cmp-setup| replace:: +28.4 ps
+.. |cmp-hold| replace:: +10.3 ps
+.. |cmp-slvt| replace:: 10.4%
+.. |cmp-hold-buffers| replace:: 1,382
+.. |cmp-utilization-placed| replace:: 66.8%
+.. |cmp-utilization| replace:: 68.3%
