@@ -628,6 +628,72 @@ extracted after routing, against the 800 ps clock, and the utilization is the fi
      - `Release 1.4`_
 
 
+Release 1.5
+-----------
+
+Runs 40 and 41 lay out and sign off the compact derivative ``cpb_compact``, and run 42 is the release run of all
+six configurations. Netlist ECO is the patched copy of revision 2 at 889 ps, the netlist of ``cpb_eco``. Setup is
+the flow's at SS and hold its at FF, extracted after routing, and the utilization is the final layout's. The
+columns are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 40
+     - ECO
+     - first layout of ``cpb_compact``: 397 rows by 2,593 sites, placement density 0.66, everything else as in
+       ``cpb``
+     - hand-off views; sign-off without ``--record`` (28 passed, the record row missing) and the own checks
+     - +20.6
+     - +20.3
+     - 0
+     - +10.7
+     - 1,382
+     - 0
+     - 0
+     - 68.3%
+     - `Release 1.5`_
+   * - 41
+     - ECO
+     - none: run 40's layout
+     - sign-off with ``--record``
+     - +20.6
+     - +20.3
+     - 0
+     - +10.7
+     - 1,382
+     - 0
+     - 0
+     - 68.3%
+     - `Release 1.5`_
+   * - 42
+     - J4, J8, ECO, F4
+     - none: the release run of commit ec2ecc0, all six configurations from a clean clone
+     - hand-off views of all six; sign-off under way
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.5`_
+
+.. _Release 1.5: release_1_5.rst
 .. _Release 1.4: release_1_4.rst
 .. _Release 1.3: release_1_3.rst
 .. _Release 1.2: release_1_2.rst

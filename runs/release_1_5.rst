@@ -157,3 +157,47 @@ workload at TT (20.0 mW in the macros, estimate), static IR drop 1.47% (estimate
 placed cells with 9,250.8 um2 of cell area, 68.3% utilization, clock skew 22.0 ps and clock-pin slew 27.2 ps,
 router and DRC violations 0 (the DRC on 36 of the die's 165 windows). The own checks of run 40 stand on this
 layout, since no file of it changed.
+
+``--release`` on the same build, ``signoff run signoff/cpb_compact.toml --release --out
+build/signoff_release_compact``, beside the release run's first sign-off:
+
+::
+
+  SIGNOFF PASS cpb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 42: release run
+-------------------
+
+A clean clone of commit ec2ecc0 in a folder of its own with a fresh build folder. ``make signoff`` started there
+at 09:13. Before its loop reached each block, ``make BLOCK=NAME finish picture`` built the other five in the same
+clone, one after another, so that the loop found them built and went straight to the sign-off; the loop rebuilt
+nothing. The final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Final DEF, MD5
+     - Equal to
+   * - ``cpb``
+     - 218e54ef711ca3b5686d0121a4a8a328
+     - release 1.4
+   * - ``cpb8``
+     - ff531677f48c01ee898604b535ec1586
+     - release 1.4
+   * - ``cpb_eco``
+     - a351364f531860c73814b8d498ce6e10
+     - release 1.4
+   * - ``cpb8_eco``
+     - ace37e3f076da0f2479c5d03fe2c783d
+     - release 1.4
+   * - ``cpb_fast``
+     - 9e0b7bf70aefe93089695d1d5ba512e7
+     - release 1.4
+   * - ``cpb_compact``
+     - 755a2008eb30813fade52e1dc24189c7
+     - runs 40 and 41
+
+No copy of the locked files stood beside the clone when the sign-offs of ``cpb`` and ``cpb8`` started, so their
+lock check had nothing to compare (not applicable); ``signoff run signoff/NAME.toml --only lock`` at both, once the
+copy was there, passed. The later sign-offs compared the lock themselves.
