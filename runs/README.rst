@@ -631,10 +631,11 @@ extracted after routing, against the 800 ps clock, and the utilization is the fi
 Release 1.5
 -----------
 
-Runs 40 and 41 lay out and sign off the compact derivative ``cpb_compact``, and run 42 is the release run of all
-six configurations. Netlist ECO is the patched copy of revision 2 at 889 ps, the netlist of ``cpb_eco``. Setup is
-the flow's at SS and hold its at FF, extracted after routing, and the utilization is the final layout's. The
-columns are those of release 1.3.
+Runs 40 and 41 lay out and sign off the compact derivative ``cpb_compact``, and runs 42 and 43 are the release
+run of all six configurations; run 42 did not complete, and run 43 made it again. The flow figures of run 43 are
+those of ``cpb_compact``, whose final DEF equals run 40's. Netlist ECO is the patched copy of revision 2 at
+889 ps, the netlist of ``cpb_eco``. Setup is the flow's at SS and hold its at FF, extracted after routing, and the
+utilization is the final layout's. The columns are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +683,9 @@ columns are those of release 1.3.
    * - 42
      - J4, J8, ECO, F4
      - none: the release run of commit ec2ecc0, all six configurations from a clean clone
-     - hand-off views of all six; sign-off under way
+     - hand-off views of all six, with the final DEFs of release 1.4 and of run 40; ``SIGNOFF PASS`` at ``cpb``,
+       ``cpb8``, ``cpb_eco`` and ``cpb8_eco``; stopped with the machine before the sign-off of ``cpb_fast`` and
+       ``cpb_compact`` and before any ``--release`` run
      - -
      - -
      - -
@@ -691,6 +694,20 @@ columns are those of release 1.3.
      - -
      - -
      - -
+     - `Release 1.5`_
+   * - 43
+     - J4, J8, ECO, F4
+     - none: the release run of commit ec2ecc0 made again on a new machine, all six configurations from a clean
+       clone
+     - ``make signoff``: ``SIGNOFF PASS`` at all six with the own checks passing; ``--release``: see the record
+     - +20.6
+     - +20.3
+     - 0
+     - +10.7
+     - 1,382
+     - 0
+     - 0
+     - 68.3%
      - `Release 1.5`_
 
 .. _Release 1.5: release_1_5.rst
@@ -718,9 +735,14 @@ blocks in ``signoff_report_1_2.txt`` and ``release_report_1_2.txt``. Release 1.3
 spare cells and revision 2", with the report lines of its release run for all four configurations in
 ``signoff_report_1_3.txt`` and ``release_report_1_3.txt``. Release 1.4's record is "Release 1.4: the 1.25 GHz
 speed grade cpb_fast", with the report lines of its release run for all five configurations in
-``signoff_report_1_4.txt`` and ``release_report_1_4.txt``. The layout pictures are drawn by ``make
+``signoff_report_1_4.txt`` and ``release_report_1_4.txt``. Release 1.5's record is "Release 1.5: the compact
+derivative cpb_compact", with the report lines of its release run (run 43) for all six configurations in
+``signoff_report_1_5.txt`` and ``release_report_1_5.txt``: the lines of the logs that the sign-off command and the
+project's own checks print, kept by the filter that the record gives. The layout pictures are drawn by ``make
 picture``: ``cpb_layout.png`` is the 4-lane block of release 1.1 from run 19, which runs 20 and 24 rebuilt the
 same, and ``cpb8_layout.png`` the 8-lane block from run 23, which run 24 rebuilt the same. ``cpb_eco_layout.png``
 and ``cpb8_eco_layout.png`` are revision 2 of each grade from the release run of 1.3 (run 33), with the spare
 cells drawn in blue and those that the ECO used in green. ``cpb_fast_layout.png`` is the speed grade from the
-release run of 1.4 (run 39), whose final DEF equals run 38's.
+release run of 1.4 (run 39), whose final DEF equals run 38's. ``cpb_compact_layout.png`` is the compact derivative of run 40, whose
+final DEF runs 41 to 43 signed off, and ``cpb_compact_congestion.png``, drawn by ``make congestion-picture``, is
+the demand of run 40's global route per gcell.

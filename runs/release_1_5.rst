@@ -165,8 +165,8 @@ build/signoff_release_compact``, beside the release run's first sign-off:
 
   SIGNOFF PASS cpb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Run 42: release run
--------------------
+Run 42: first release run, not completed
+-----------------------------------------
 
 A clean clone of commit ec2ecc0 in a folder of its own with a fresh build folder. ``make signoff`` started there
 at 09:13. Before its loop reached each block, ``make BLOCK=NAME finish picture`` built the other five in the same
@@ -201,3 +201,101 @@ nothing. The final DEFs:
 No copy of the locked files stood beside the clone when the sign-offs of ``cpb`` and ``cpb8`` started, so their
 lock check had nothing to compare (not applicable); ``signoff run signoff/NAME.toml --only lock`` at both, once the
 copy was there, passed. The later sign-offs compared the lock themselves.
+
+The loop gave ``SIGNOFF PASS`` at ``cpb`` and ``cpb8`` on 28 checks each (the lock not applicable) and at
+``cpb_eco`` and ``cpb8_eco`` on 30, with the project's own checks passing on each. It was then stopped, and
+``cpb_fast`` and ``cpb_compact`` were signed off side by side with ``make BLOCK=NAME signoff-block``. The machine
+stopped before those two ended and before any ``--release`` run, and the build folder was lost with it. Run 43
+made the release run again from the start.
+
+Run 43: release run
+-------------------
+
+The release run made again on a new machine (15 cores, 47 GB), from a clean clone of commit ec2ecc0 in a folder of
+its own, with a fresh build folder and a copy of the locked files beside the clone. ``make signoff`` started there
+at 15:39 and rebuilt ``cpb`` from synthesis; from 15:44, ``make BLOCK=NAME finish picture`` built the other five in
+the same clone, one after another (``cpb8`` in 510 s, ``cpb_eco`` in 235 s, ``cpb8_eco`` in 248 s, ``cpb_fast`` in
+230 s and ``cpb_compact`` in 214 s), so that the loop found them built and went straight to their sign-offs. All
+six final DEFs equal those of run 42's table above: the five released configurations' equal release 1.4's byte
+for byte, and that of ``cpb_compact`` equals run 40's (755a2008eb30813fade52e1dc24189c7).
+
+``make signoff`` ended with exit status 0 after 11,564 s (3 h 13 min). Each sign-off compared the lock itself
+(3 of 3 items passed), and the project's own checks passed at every configuration: scan flush, four-state reset
+of the synthesized and the routed netlist, broadcast fanout, SLVT share, hold buffers, spare cells, the
+floorplan check, the ports' arcs and library names in both views with their faults, and at ``cpb_compact`` the
+pin plan against ``cpb``'s with its fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - Sign-off time (s)
+     - ``--release``
+     - ``--release`` time (s)
+     - Beside
+   * - ``cpb``
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,535
+     - ``SIGNOFF PASS``, 29 checks
+     - 2,319
+     - the loop's sign-off of ``cpb8``
+   * - ``cpb8``
+     - ``SIGNOFF PASS``, 29 checks
+     - 2,325
+     - ``SIGNOFF PASS``, 29 checks
+     - 2,076
+     - nothing
+   * - ``cpb_eco``
+     - ``SIGNOFF PASS``, 30 checks
+     - 1,542
+     - ``SIGNOFF PASS``, 30 checks
+     - 1,655
+     - the loop's sign-off of ``cpb_fast``
+   * - ``cpb8_eco``
+     - ``SIGNOFF PASS``, 30 checks
+     - 1,969
+     - ``SIGNOFF PASS``, 30 checks
+     - 2,124
+     - nothing
+   * - ``cpb_fast``
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,574
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,369
+     - the loop's sign-off of ``cpb_compact``, then nothing
+   * - ``cpb_compact``
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,351
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,515
+     - nothing
+
+The sign-off times are those of each run's last check. The checks not applicable were the same in every run:
+frozen (but at the two revision 2 configurations), antenna, rebuilt, levels and faults; ``cpb_compact`` now
+passes its record check, which run 41 wrote.
+
+``signoff run signoff/NAME.toml --release --out build/signoff_release_NAME`` ran at each of the six in the same
+clone, on the build that ``make signoff`` had signed off, one at a time, each once the loop had finished that
+configuration. To finish within the working day, the first three ran beside the loop's later sign-offs, as the
+table's last column gives, and not after the loop as release 1.4's did. An 8-lane sign-off with a 4-lane one
+beside it came within 5 GB of the machine's 47 GB (42.2 GB with ``cpb``'s ``--release`` beside the loop's
+``cpb8``), so the later runs kept the 8-lane ones alone. A first ``--release`` run of
+``cpb_eco`` began at 17:22 beside the loop's sign-off of ``cpb8_eco``; a watch on the machine's memory stopped it
+at 17:30, when the two together used 44.2 GB, and it was run again whole from 18:06. That stopped run gave no
+verdict and is not counted.
+
+Against the records: the 16 figures that ``runs/signoff.csv`` holds for each configuration (latency, block
+cycles, cells, areas, wire length, power, period, setup and hold slack, endpoints, exceptions and the latency
+spread) are the same in the loop's and in the ``--release`` run's report of each, to the six digits of the file.
+At ``cpb_compact`` the report gives the README's figures: die 15,547.6 um2 (142.182 x 109.350 um), 54,813 placed
+cells, 68.3% utilization, setup +28.4 ps (func, SS), hold +33.3, +20.9 and +10.3 ps at SS, TT and FF, 40.2 mW of
+which 20.0 mW in the macros, IR drop 1.47%, clock skew 22.0 ps and clock-pin slew 27.2 ps, router and DRC
+violations 0; ``make hold-buffers`` counts 1,382 and the spare-cell check 63 islands with 1,212 cells. The flow's
+own figures equal run 40's: setup +20.6 ps at placement and +20.3 ps after routing, hold +10.7 ps, TNS 0.
+
+The report lines are in ``signoff_report_1_5.txt`` (the loop) and ``release_report_1_5.txt`` (the six
+``--release`` runs, in the order of ``make signoff``). Both keep, of each log, the lines that the sign-off command
+and the project's own checks print, with the filter::
+
+  grep -E '^(signoff 1\.|PASS  |FAIL  |N/A   |OPEN  |SIGNOFF |figures: |        note: |      [a-z]|check_floorplan: |faulty_view: )'
