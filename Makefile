@@ -4,8 +4,9 @@
 # BLOCK
 # make BLOCK=cpb8 builds the 8-lane grade. Each block has its settings in flow/blocks and its own build folder.
 # make BLOCK=cpb_eco or cpb8_eco builds revision 2 of a grade by the metal-only ECO on that grade's base, with
-# settings in eco/. make BLOCK=cpb_fast builds the 1.25 GHz grade of the 4-lane block from revision 2's RTL, and
-# make BLOCK=cpb_compact the compact derivative of the 4-lane block, from revision 2's RTL in an outline of its own.
+# settings in eco/. make BLOCK=cpb_fast builds the 1.25 GHz grade of the 4-lane block from revision 2's RTL,
+# make BLOCK=cpb_compact the compact derivative of the 4-lane block, from revision 2's RTL in an outline of its own,
+# and make BLOCK=cpb_flopbuf the macro-less derivative, from revision 2's RTL with the delay buffer in flops.
 BLOCK ?= cpb
 ifneq ($(filter %_eco,$(BLOCK)),)
 BLOCK_SETTINGS := eco/$(BLOCK).mk
@@ -14,14 +15,14 @@ BLOCK_SETTINGS := flow/blocks/$(BLOCK).mk
 endif
 
 # GRADE SETTINGS
-# Settings that only the speed grade or the compact derivative gives. Left unset, each step keeps the released
-# behaviour: the constraints' period of 889 ps, synthesis at medium effort, the read clock gates one level above
-# the leaf buffers, an LVT tree, placement at a target density of 0.62, the floorplan check's released utilization
-# bounds and Liberty libraries named after the design. Each is cleared before the block's settings are read, so
-# that one taken from the environment, or from the make of another block that calls this one, never reaches a
-# block that does not set it; only those that the block sets are passed to the steps.
+# Settings that only the speed grade or a derivative gives. Left unset, each step keeps the released behaviour: the
+# constraints' period of 889 ps, synthesis at medium effort, the read clock gates one level above the leaf buffers, an
+# LVT tree, placement at a target density of 0.62, the floorplan check's released utilization bounds, Liberty
+# libraries named after the design, and the buffer macros behind their wrapper. Each is cleared before the block's
+# settings are read, so that one taken from the environment, or from the make of another block that calls this one,
+# never reaches a block that does not set it; only those that the block sets are passed to the steps.
 GRADE_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
-    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR PLACE_DENSITY
+    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR PLACE_DENSITY FLOP_BUFFER
 $(foreach setting,$(GRADE_SETTINGS),$(eval $(setting) :=))
 include $(BLOCK_SETTINGS)
 $(foreach setting,$(GRADE_SETTINGS),$(if $($(setting)),$(eval export $(setting)),$(eval unexport $(setting))))
@@ -56,6 +57,12 @@ ifneq ($(REVISION2_RTL),)
 RTL := $(addprefix $(REVISION2)/,$(RTL))
 $(RTL): $(REVISION2)/copy.sum
 $(STAMPS)/synth.sum: $(REVISION2)/copy.sum
+endif
+
+# FLOP BUFFER
+# The macro-less derivative takes the slice named by FLOP_BUFFER in place of the macro wrapper.
+ifneq ($(FLOP_BUFFER),)
+RTL := $(filter-out %/cpb_buffer_ram.v,$(RTL)) $(FLOP_BUFFER)
 endif
 SDC := constraints/cpb.sdc
 
@@ -468,6 +475,23 @@ $(SIM_LIST): $(REVISION2)/copy.sum
 	sed -E 's#^(rtl|tb)/#$(REVISION2)/\1/#' tb/cpb_tb.f > $@
 endif
 
+# The macro-less derivative simulates its slice in place of the macro wrapper and the macro's model.
+ifneq ($(FLOP_BUFFER),)
+FLOP_BUFFER_LIST := $(BUILD)/cpb_tb.f
+$(FLOP_BUFFER_LIST): $(SIM_LIST) $(FLOP_BUFFER)
+	@mkdir -p $(@D)
+	sed -e 's#^.*/cpb_buffer_ram.v$$#$(FLOP_BUFFER)#' -e '/fakeregfile_64x64/d' $< > $@
+SIM_LIST := $(FLOP_BUFFER_LIST)
+endif
+
 sim: $(SIM_LIST)
 	$(SIMULATOR) -f $(SIM_LIST) $(filter-out rtl/cpb.v,$(TOP_RTL)) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    --top cpb_tb --seed 1 $(NETLIST_DEFINES) +test=$(TEST)
+
+# SLICE FAULT
+# The slice's read-side check must stop the workload on a copy whose index is taken from address bits 3:0.
+.PHONY: slice-fault
+slice-fault: $(FLOP_BUFFER_LIST)
+	@$(call fault_line,slice index taken from address bits 3:0,$(FAULTS)/slice_index.txt,buffer slice .* not 27 cycles before,tests/slice_index_fault.sh \
+	    $(FLOP_BUFFER) $(FAULTS)/slice_index $(SIMULATOR) -f $(FLOP_BUFFER_LIST) \
+	    $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --top cpb_tb --seed 1)
