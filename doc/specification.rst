@@ -10,7 +10,10 @@ macro in ASAP7, clocked at 1.125 GHz (889 ps). Two grades are built from the
 same RTL, ``cpb`` with 4 lanes and ``cpb8`` with 8 (The 8-lane grade), and the
 decoder top instances one of them twice. A third grade, ``cpb_fast``, is the
 4-lane block of revision 2 closed at 1.25 GHz (800 ps) in the outline and with
-the pins of ``cpb`` (Speed grade).
+the pins of ``cpb`` (Speed grade). Two derivatives of revision 2 take the place
+of ``cpb`` in other decoders: ``cpb_compact`` in a smaller outline (Compact
+derivative), and ``cpb_flopbuf`` with its delay buffer in scan flops instead of
+memory macros (Macro-less derivative).
 
 This document fixes every format, rounding, clamp and latency of the unit, and
 its floorplan and clocking. The reference model follows it bit for bit, and the
@@ -568,7 +571,9 @@ Each column waits in a 64 x 256-bit buffer until its subblock's offsets are
 ready. The buffer is four 64 x 64 macros, and macro ``k`` holds rows ``2k`` and
 ``2k + 1``, the two rows of lane ``k``. A column is written once, as one
 256-bit word, when the sums and differences of its odd rows are formed. It is
-read once, and the blend lanes take its even rows and then its odd rows.
+read once, and the blend lanes take its even rows and then its odd rows. In
+``cpb_flopbuf`` a slice of flops with the same ports and behaviour takes the
+place of each macro (Macro-less derivative).
 
 The buffer is a fixed delay in cycles. Its write and read addresses both
 advance in every cycle, gaps and the idle cycle of each column included, so a
@@ -1771,3 +1776,287 @@ the pins of ``cpb``, with the same directions, layers and edges in the same
 order along each edge, which the project's views check compares with
 ``cpb``'s abstract. The Liberty libraries are named ``cpb_compact_ss`` and
 ``cpb_compact_ff``, and a chip links the views of exactly one 4-lane grade.
+
+Macro-less derivative
+---------------------
+
+``cpb_flopbuf`` is the macro-less derivative of the 4-lane block, for a
+decoder whose memory plan has no 64 x 64 register file, or whose chip would
+test such a file only by memory BIST, since scan never reaches its array. It is
+the hard macro ``cpb`` of revision 2 at 1.125 GHz, built from the RTL and bench
+of ``cpb_eco`` (the frozen ``rtl/`` with revision 2's patch) with the delay
+buffer in scan flops instead of the four 64 x 64 register-file macros. The
+cycle behaviour, the clocks, the pins on the same edges in the same order and
+the outline of ``cpb`` (154.440 x 118.800 um, 432 rows by 2,820 sites) stay, so
+that it drops into the place of ``cpb``. The block holds no memory macro: every
+storage bit is a scan flop on one of the eight chains, the scan flush covers
+the buffer, and no memory BIST is needed. No timing exception is added.
+
+.. list-table:: Targets of the macro-less derivative
+   :header-rows: 1
+
+   * - Target
+     - ``cpb``
+     - ``cpb_flopbuf``
+   * - delay buffer, its test
+     - four 64 x 64 register-file macros, memory BIST in the chip
+     - four slices of 16 x 64 scan flops, scan alone
+   * - outline, pins, abstract
+     - 154.440 x 118.800 um, 54% at the start
+     - equal to ``cpb``'s, 59.5% at the start
+   * - ``clk_core``, ``clk_reg``, ports, scan shift, latency
+     - 889 ps and 4 ns; 360, 445 and 360 ps and 2.0 ns; 100 MHz; 26 cycles
+     - unchanged
+   * - workload power at TT, IR drop, hold buffers
+     - at most 45 mW, 3% per rail with 2 mW per macro, 1,500
+     - at most 45 mW, 3% per rail, 1,500
+   * - cells after synthesis, ceiling
+     - 47,924 (revision 2), 100,000
+     - 55,057, 112,000
+   * - SLVT, fanout, scan, gating, layers, spare cells
+     - the targets of the Floorplan, Clocking and Spare cells sections
+     - unchanged
+
+Every step that only the derivative takes is keyed on ``FLOP_BUFFER``, which
+``flow/blocks/cpb_flopbuf.mk`` sets to the slice's file. Unset, the flow keeps
+the released behaviour: the macro wrapper in the RTL and the macro's model in
+the bench, the macros' placement and halos, the macro power grid and the macro
+clock reports. The Makefile clears it with the other grade settings before a
+block's own settings are read, so that the six released configurations keep
+the layouts of release 1.5. An own check that judges macros says at this level
+that there are none, because the buffer is in flops, and judges the slices
+instead: the floorplan check their places and the clock-tree stage their clock
+arrival (below).
+
+Buffer slice
+~~~~~~~~~~~~
+
+Only the slice behind the macro wrapper changes. ``cpb_delay_buffer``, its
+address counters, its row format and the read hold stay, so the delay, the
+latency and a block's 1,056 cycles do not move. The slice is module
+``cpb_buffer_ram`` in ``flopbuf/cpb_buffer_ram.v``, a file that only the
+derivative's design description lists, in each of the wrapper's four places.
+It keeps the wrapper's ports (64 bits of write and read data, 6-bit write and
+read addresses, write and read enables, test enable) and its behaviour: an
+entry is written at the end of a cycle whose write enable is high, and read
+data come one cycle after the read address and are held while the read enable
+is low.
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - Part
+     - Content
+   * - entries
+     - 16 of 64 bits, indexed by address bits 4:1, not reset, each behind a
+       clock gate enabled by the write enable and the entry's index
+   * - read
+     - a 16-to-1 selection by read address bits 4:1 into 64 read-data flops,
+       behind a gate enabled by the read enable
+   * - flops, gates
+     - 1,088 and 17 a slice, 4,352 and 68 in all, every flop on a chain
+
+An entry that is read without a column is never used, since the valid bit of
+each column travels beside the buffer (Delay buffer).
+
+Depth. Both address counters advance by one in every cycle outside a core
+reset, gaps included, and the read address is the write address less 27. Two
+writes made ``d`` cycles apart with no core reset between them are therefore
+at addresses ``a`` and ``a + d`` modulo 64. The write enable is the accepted
+column's valid bit delayed by a fixed number of stages, so every column is
+written 6 cycles after it was on the ports. With 4 lanes the early-column rule
+rejects a column in the cycle right after an accepted one, so writes are at
+least two cycles apart, and ``d = 1`` never occurs.
+
+The index of address ``a`` is ``floor(a / 2)`` modulo 16, which the wrap of a
+6-bit address leaves unchanged. From ``a`` to ``a + d`` it advances by
+``floor(d / 2)`` when ``a`` is even and by ``ceil(d / 2)`` when ``a`` is odd.
+For ``d`` of 2 to 30 that is 1 to 15, so the two writes take different
+entries. At ``d = 31`` from an odd address it is 16, and the writes meet
+(addresses 1 and 32 both have bits 4:1 of 0000).
+
+A column written in cycle ``t`` is read in cycle ``t + 27``, when the read
+address equals its write address and the read-data flops load at the end of the
+cycle. Every later write up to that read, in the read's own cycle too, comes 2
+to 27 cycles after ``t`` and goes to another entry, so the entry still holds
+the column, and a read never meets a write on its entry, as with the macro. The
+proof holds for a read delay of at most 30, 3 cycles more than the 27 used, and
+the slice must not serve a longer delay. It serves the 4-lane block only, since
+the 8-lane grade writes in consecutive cycles. A core reset restarts both
+counters and drops the columns in flight, and the proof then holds for the
+writes after it.
+
+Read check. Border and padding columns are written, since the write enable is
+every accepted column's valid bit, and never read, since the read enable is
+set for output columns only, and a core reset drops the columns in flight. An
+entry overwritten before it is read is therefore normal and is not checked.
+The slice's simulation model, which synthesis leaves out, checks the read side
+instead: in every cycle whose read enable is high, outside scan shift, the
+entry read must have been written last exactly 27 cycles before, from the same
+6-bit address, or the run stops with an error. The check keeps its own record
+of the writes and needs no reset, since an entry never written fails it when
+read. ``make BLOCK=cpb_flopbuf slice-fault`` runs the bench on a copy of the
+slice indexed by address bits 3:0, which the check must stop: there a column
+is overwritten 16 cycles after its write, before its read.
+
+Area and density of cpb_flopbuf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 889 ps gives 55,057 cells, 17,976 of them registers, and
+9,250.6 um2 before the scan swap. Counted as the Floorplan section counts, with
+the flops at scan size, the netlist is 10,560.6 um2, 59.5% of the core of
+``cpb`` (152.280 x 116.640 um, 17,762 um2) at the start. That is the
+derivative's own figure, and it does not claim the 54% start of the Floorplan
+section. Revision 2 of ``cpb`` (the netlist of ``cpb_eco``) is 47,924 cells
+and 9,569.7 um2 with the four macros, 8,633.7 um2 without them, so the slices
+add 1,927 um2: 4,352 scan flops of 0.3645 um2 (1,586 um2) and about 340 um2 of
+selection, index decoding and gates. The rows gain back what the macros and
+their halos held, about 1,180 um2. The locked cell ceiling is 112,000, twice
+the estimate of about 55,700 cells made before synthesis. The rows were
+measured on the derivative's floorplan (``make BLOCK=cpb_flopbuf
+row-budget``).
+
+.. list-table:: Rows' area of cpb_flopbuf
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - core, with no macro or halo
+     - 17,762 um2
+   * - taps (2,166 cells)
+     - 63.2 um2
+   * - spare islands (63 islands, 1,212 cells)
+     - 89.5 um2
+   * - rows left for the movable cells
+     - 17,609.3 um2
+   * - movable cells, flops at scan size (55,057 cells)
+     - 10,560.6 um2
+
+The density floor is 10,560.6 / 17,609.3 = 0.600, under the 0.62 at which the
+released grades are placed, which would leave 357 um2 of room over it. The
+derivative is placed at a target density of 0.63, 0.030 over the floor as
+``cpb_compact`` was 0.029 over its own: 533 um2 of room for the
+routability-driven placer's inflation of crowded cells, the selection logic
+among them, and for padding. Taps, spare cells, port buffers and repair took
+``cpb`` from 53.9% at the start to 56.9% after placement (5.6% more area), and
+the clock tree and hold buffers to 57.9% at the end (7.4%), so the derivative
+is expected at about 62.8% after placement and 63.9% at the end. Its
+floorplan check's bounds are 59 to 65% after placement and 59 to 67% at the
+end: the start at the low end, about 2 points over the expected figure after
+placement, and a point more at the end for the tree of 68 more gates and 4,352
+more sinks and for the slices' hold cells.
+
+Floorplan and congestion of cpb_flopbuf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is that of ``cpb`` (Floorplan). The slices take the place of the
+macro pairs in it, between the write data from the front and the mask
+generator and blend lanes that read them: slices 0 and 1 (rows 0 to 3) in the
+north half, slices 2 and 3 (rows 4 to 7) in the south half. Nothing is fixed
+for them. The placer sets them, as every unit, from the pins and the data
+flow, so they need not stand where the macro pairs stood, 4 um east of the
+centre line. A placement region is named for a slice (1,088 flops with its
+selection, about 480 um2) only if the first placement's picture (``make
+placement-picture``) shows it spread across another unit. If the placer sets
+the slices away from the macro pairs' place, one trial holds slices 0 and 1
+and slices 2 and 3 in regions of the north and south halves from 4 to 40 um
+east of the centre line (the setting ``SLICE_REGION``, 2,100 um2 each), and the
+regions are kept only if the other units keep the data flow of ``cpb`` around
+them and the placement's slack does not fall. The floorplan check
+finds no macro and holds each slice's flops to their half, between the front's
+lanes and the blend lanes, and together: the box of the middle 90% of them in
+each direction is at most 1,200 um2, and at least half the flops in it are the
+slice's own.
+
+The macros blocked M1 to M4 over their bodies, and each pair was crossed on
+M6 by the write data of its east macro and the read data of its west one, the
+tightest area of the global route in ``cpb`` and ``cpb_compact``. That
+crossing is gone, and the slices' selection takes its place: its 4,096 entry
+outputs, 256 write-data nets of 16 loads and 68 gated clock nets stay inside
+the slices, on every signal layer. A column still crosses the middle twice,
+256 bits in and 256 out, well under the 7,492 horizontal tracks of a
+north-south cut on M2, M4 and M6. Global routing must end with no overflow
+before detailed routing starts. If it does not, the levers are those of the
+compact derivative (Congestion) in that order, first padding of one site on
+each side of the slices' 7,100 cells, 208 um2 of the 533 um2 of room.
+
+Scan, hold and power of cpb_flopbuf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan. The chains are those of ``cpb``: eight, stitched by clock gate, with the
+``clk_reg`` flops last on one chain behind a lockup latch. The 17,976
+registers give about 2,247 flops a chain (17,976 / 8), 544 more than the 1,703
+of ``cpb`` (4,352 / 8), and a chain load at 100 MHz takes about 22.5 us
+against 17.0 us. Each entry and each read-data register is a group of 64 flops
+behind one gate, so the slices add 68 groups.
+
+Hold. The bar is 1,500 hold buffers (``cpb`` took 748, ``cpb_compact``
+1,382). The slices' hold paths are budgeted before the first run:
+
+- Write data. The row format's multiplexers drive 256 nets of 16 loads each,
+  from flops on the ungated tree and behind the front's gates into entry flops
+  behind gates at the leaf level. The tree balances gated branches against
+  free ones (Clocking), so the hold margin is the tree's skew between the
+  launching and the entry flops. At FF the path has at least the launching
+  flop's clock-to-output (about 35 ps for the kit's scan flop), a multiplexer
+  and the net's buffers, against 8 ps of uncertainty and the flop's negative
+  hold time, so within the tree's 20 ps skew target it needs no padding. With
+  a slice's branches late, repair would pad every net: 256 delay cells ahead
+  of the loads, or up to 4,096 at the loads, which the bar cannot take.
+- Read data. An entry reaches the read-data flops through four levels of
+  selection and needs none. The read data go on as the macros' did.
+- Scan. Each of the 68 groups adds about one step between gates, which may
+  take a delay cell in ``shift``: about 68.
+
+That is 324 cells at most, 1,072 in all with ``cpb``'s 748, but only 118 would
+be left beside the 1,382 of the denser ``cpb_compact``. The tree must
+therefore bring every slice's entry and read-data flops within its skew target
+of the ungated flops at SS and at FF. The first clock tree measures this in the
+flow's slice clock report (``cts.slice_clock.txt``): the mean, least and most
+clock arrival of each slice's entry and read-data flops at SS and FF, against
+the mean of the ungated tree's flops.
+
+Power. ``cpb`` takes 40.1 mW on the workload at TT, of which 20.0 mW is in the
+macros, an estimate on the macro's typical-only model. That part goes, and the
+slices' clock and selection power comes in. At the full rate of a column every
+two cycles (562.5 M a second), with about 1.5 fJ for each clocked flop (its
+clock pin of 0.48 fF, its internal energy and its share of the leaf wire), the
+estimate at TT is:
+
+- 0.4 mW for the flops: one entry of 64 flops in each slice a write, and the
+  256 read-data flops a read;
+- 0.2 mW for the 68 gates, clocked in every cycle;
+- 0.3 mW for the 256 write-data nets of about 15 fF, half the bits toggling a
+  write;
+- about 2 mW for the selection, whose index steps every two cycles in gaps
+  too, switching the selects and about half the inner nodes of the 256 trees,
+  about 3 pJ a step;
+- 0.1 mW of leakage in about 7,100 more cells.
+
+The slices take about 3 mW, so the derivative is expected at about 23 mW
+(40.1 - 20.0 + 3) against 45 mW, and under 30 mW with the slices at three
+times the estimate. The static drop has no macro term: the slices draw less
+than the 2 mW per macro that ``cpb``'s figure counts, spread over 1,930 um2 of
+rows, so it is expected under ``cpb``'s 1.5% and well within 3% per rail. No
+figure of the derivative rests on the macro's typical-only model.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+At six configurations CI was near its aim of about 20 minutes, bound by the
+processor, and a seventh adds about a sixth of the work. The function checks
+(lock, design, bench, coverage and mutants) therefore run once for
+configurations whose design descriptions are equal byte for byte, since they
+check the same RTL and bench with the same settings.
+``designs/cpb_compact.json`` equals ``designs/cpb_eco.json``, so the function
+checks of ``cpb_compact`` are the run of ``cpb_eco``. Every configuration still
+runs its flow through global placement, early sign-off, equivalence and own
+checks. The README records the measured time at seven configurations.
+
+Views of cpb_flopbuf
+~~~~~~~~~~~~~~~~~~~~
+
+The views are those of the hard macro ``cpb`` in ``build/cpb_flopbuf/flow``,
+with a LEF equal to that of ``cpb``, which the views check compares. The
+Liberty libraries are named ``cpb_flopbuf_ss`` and ``cpb_flopbuf_ff``, the cell
+``cpb`` in both, and a chip links the views of exactly one 4-lane grade.
