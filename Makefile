@@ -18,11 +18,12 @@ endif
 # Settings that only the speed grade or a derivative gives. Left unset, each step keeps the released behaviour: the
 # constraints' period of 889 ps, synthesis at medium effort, the read clock gates one level above the leaf buffers, an
 # LVT tree, placement at a target density of 0.62, the floorplan check's released utilization bounds, Liberty
-# libraries named after the design, and the buffer macros behind their wrapper. Each is cleared before the block's
-# settings are read, so that one taken from the environment, or from the make of another block that calls this one,
-# never reaches a block that does not set it; only those that the block sets are passed to the steps.
+# libraries named after the design, and the buffer macros behind their wrapper with their placement, halos, power grid
+# and clock reports, with no placement region. Each is cleared before the block's settings are read, so that one taken
+# from the environment, or from the make of another block that calls this one, never reaches a block that does not set
+# it; only those that the block sets are passed to the steps.
 GRADE_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
-    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR PLACE_DENSITY FLOP_BUFFER
+    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR PLACE_DENSITY FLOP_BUFFER SLICE_REGION
 $(foreach setting,$(GRADE_SETTINGS),$(eval $(setting) :=))
 include $(BLOCK_SETTINGS)
 $(foreach setting,$(GRADE_SETTINGS),$(if $($(setting)),$(eval export $(setting)),$(eval unexport $(setting))))
@@ -83,9 +84,11 @@ INPUTS_synth := $(RTL) $(SDC) tools/synthesis.tcl tools/tools.mk $(BLOCK_SETTING
 INPUTS_floorplan := $(STAMPS)/synth.sum $(BLOCK_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl \
     flow/spare_cells.tcl
 INPUTS_place := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan.tcl
-INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock_report.tcl flow/read_clock_report.tcl
+INPUTS_cts := $(STAMPS)/place.sum flow/cts.tcl flow/macro_clock_report.tcl flow/read_clock_report.tcl \
+    flow/slice_clock_report.tcl
 INPUTS_route := $(STAMPS)/cts.sum flow/route.tcl
-INPUTS_eco := $(STAMPS)/route.sum flow/eco.tcl flow/macro_clock_report.tcl flow/read_clock_report.tcl
+INPUTS_eco := $(STAMPS)/route.sum flow/eco.tcl flow/macro_clock_report.tcl flow/read_clock_report.tcl \
+    flow/slice_clock_report.tcl
 INPUTS_finish := $(STAMPS)/eco.sum flow/finish.tcl flow/gds_merge.py
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
@@ -406,8 +409,9 @@ fault_line = mkdir -p $(FAULTS); if $(4) > $(2) 2>&1; then echo "FAIL  $(1) not 
     then echo "PASS  $(1) found"; else echo "FAIL  $(1): the check did not run or missed a fault (see $(2))"; false; fi
 
 comma := ,
-FLOORPLAN_FINDINGS := FAIL  no signal wire above M7|flush with the north core edge|FAIL  prediction pins in one band|\
-    FAIL  output pins in one band|FAIL  chain lengths|FAIL  VDD and VSS straps|FAIL  supply pins|FAIL  no supply wire on M7
+FLOORPLAN_FINDINGS := FAIL  no signal wire above M7|$(if $(FLOP_BUFFER),FAIL  slice 0 in the north half,flush with the north core edge)|\
+    FAIL  prediction pins in one band|FAIL  output pins in one band|FAIL  chain lengths|FAIL  VDD and VSS straps|FAIL  supply pins|\
+    FAIL  no supply wire on M7
 UTILIZATION_FINDINGS := FAIL  utilization .* at placement, bounds 0 to 1|FAIL  utilization .* in .*, bounds 0 to 1
 SPARES_FINDINGS := FAIL  spare cells all RVT|FAIL  every input of the|FAIL  cover|FAIL  control area
 check-faults: $(CELL_LIST)
@@ -430,10 +434,11 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,core reset tied off,$(FAULTS)/no_core_reset.txt,out_valid or out_start unknown,$(call x_check_run,$(FAULTS)/no_core_reset.v)) || status=1; \
 	$(call fault_line,offset and mode copy registers with 30 more loads,$(FAULTS)/fanout.txt,drive more than 24 loads,$(call layout_check_run,tests/check_fanout.tcl,$(FAULTS)/fanout.def)) || status=1; \
 	$(call fault_line,half the RVT cells made SLVT,$(FAULTS)/slvt.txt,FAIL  SLVT,$(call layout_check_run,tests/check_slvt.tcl,$(FAULTS)/slvt.def)) || status=1; \
-	$(call fault_line,floorplan faults (macro off the core edge$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
+	$(call fault_line,floorplan faults ($(if $(FLOP_BUFFER),buffer slice 0 moved south,macro off the core edge)$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
 	$(call fault_line,spare faults (the centre island and those near a control register moved onto another$(comma) a gate made SLVT$(comma) an input off its tie),$(FAULTS)/spares.txt,$(SPARES_FINDINGS),$(call layout_check_run,tests/check_spares.tcl,$(FAULTS)/spares.def)) || status=1; \
 	$(call fault_line,utilization bounds of 0 to 1% after placement and at the end,$(FAULTS)/utilization.txt,$(UTILIZATION_FINDINGS),test -f $(LAYOUT_DEF) && UTILIZATION_PLACED="0 1" UTILIZATION_FINAL="0 1" CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit tests/check_floorplan.tcl) || status=1; \
 	$(if $(BASE_BLOCK),$(MAKE) --no-print-directory eco-wiring-fault || status=1;) \
+	$(if $(FLOP_BUFFER),$(MAKE) --no-print-directory slice-fault || status=1;) \
 	exit $$status
 
 # LAYOUT PICTURE
@@ -443,6 +448,15 @@ picture: $(FLOW_DIR)/$(DESIGN)_units.png
 $(FLOW_DIR)/$(DESIGN)_units.png: $(FLOW_DIR)/$(DESIGN).gds flow/picture_dump.tcl flow/picture.py
 	openroad -no_init -exit flow/picture_dump.tcl > $(FLOW_DIR)/picture_dump.log 2>&1
 	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/instances.txt -rd top=$(DESIGN) \
+	    -rd out=$(abspath $@)
+
+# The same picture of the first placement, where a unit spread over another shows before the clock tree.
+.PHONY: placement-picture
+placement-picture: $(FLOW_DIR)/$(DESIGN)_placement.png
+$(FLOW_DIR)/$(DESIGN)_placement.png: $(FLOW_DIR)/place.def flow/picture_dump.tcl flow/picture.py
+	PICTURE_DEF=$(abspath $<) PICTURE_INSTANCES=$(abspath $(FLOW_DIR)/place_instances.txt) \
+	    openroad -no_init -exit flow/picture_dump.tcl > $(FLOW_DIR)/placement_dump.log 2>&1
+	klayout -zz -r flow/picture.py -rd instances=$(FLOW_DIR)/place_instances.txt -rd top=$(DESIGN) \
 	    -rd out=$(abspath $@)
 
 # ROW BUDGET

@@ -267,8 +267,15 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $out/cts.skew.txt
-macro_clock_report $out/cts.macro_clock.txt
-puts [read [open $out/cts.macro_clock.txt]]
+# The macro-less derivative has no macro clock pin: the slices' gated flops are read against the ungated tree.
+if {[info exists ::env(FLOP_BUFFER)]} {
+    source $flow_dir/slice_clock_report.tcl
+    slice_clock_report $out/cts.slice_clock.txt
+    puts [read [open $out/cts.slice_clock.txt]]
+} else {
+    macro_clock_report $out/cts.macro_clock.txt
+    puts [read [open $out/cts.macro_clock.txt]]
+}
 if {$read_levels > 1} {
     source $flow_dir/read_clock_report.tcl
     read_clock_report $out/cts.read_clock.txt

@@ -110,9 +110,15 @@ check_placement -verbose
 save_stage eco
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage eco
-source $flow_dir/macro_clock_report.tcl
-macro_clock_report $out/eco.macro_clock.txt
-puts [read [open $out/eco.macro_clock.txt]]
+if {[info exists ::env(FLOP_BUFFER)]} {
+    source $flow_dir/slice_clock_report.tcl
+    slice_clock_report $out/eco.slice_clock.txt
+    puts [read [open $out/eco.slice_clock.txt]]
+} else {
+    source $flow_dir/macro_clock_report.tcl
+    macro_clock_report $out/eco.macro_clock.txt
+    puts [read [open $out/eco.macro_clock.txt]]
+}
 if {[info exists ::env(MACRO_READ_CLOCK_LEVELS)]} {
     source $flow_dir/read_clock_report.tcl
     read_clock_report $out/eco.read_clock.txt

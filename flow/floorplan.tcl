@@ -50,38 +50,43 @@ set core_mid_x [expr {($core_lx + $core_ux) / 2}]
 # south edge. The pins of a macro lie on its west side: the west macro keeps R0 and the east one is mirrored to
 # face east, so each pair stands back to back just east of the solver. The placer moves each macro by the few nm
 # that bring its pins onto the routing tracks, without which the router finds no access to them.
-set macros [lsort -dictionary [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
-    $inst getName
-}]]
-if {[llength $macros] != 4} {
-    error "floorplan: expected 4 buffer macros, found [llength $macros]"
-}
-
-set macro_master [$db findMaster fakeregfile_64x64]
-set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
-set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
-set pair_offset $::env(MACRO_PAIR_OFFSET)
-set pair_west [expr {$core_lx + round(($core_mid_x + $pair_offset - $core_lx) / $site_width) * $site_width}]
-
-foreach name $macros {x_step y orientation} [list \
-    0 [expr {$core_uy - $macro_height}] R0 \
-    1 [expr {$core_uy - $macro_height}] MY \
-    0 $core_ly R0 \
-    1 $core_ly MY] {
-    set x [expr {$pair_west + $x_step * $macro_width}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set inst [$block findInst $name]
-    # The placer rounds up onto the track grid, so a macro that ends past the core edge goes one track lower.
-    if {[[$inst getBBox] yMax] > round($core_uy * $dbu)} {
-        $inst setPlacementStatus PLACED
-        place_macro -macro_name $name -location [list $x [expr {$y - $m4_pitch}]] -orientation $orientation
+# The macro-less derivative keeps its buffer in flops, which the placer sets along the data flow.
+if {[info exists ::env(FLOP_BUFFER)]} {
+    puts "floorplan: no buffer macros, the delay buffer is in flops"
+} else {
+    set macros [lsort -dictionary [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+        $inst getName
+    }]]
+    if {[llength $macros] != 4} {
+        error "floorplan: expected 4 buffer macros, found [llength $macros]"
     }
-    $inst setPlacementStatus FIRM
-    lassign [$inst getLocation] placed_x placed_y
-    puts [format "floorplan: %s %s at %.3f %.3f" $name $orientation [expr {double($placed_x) / $dbu}] \
-        [expr {double($placed_y) / $dbu}]]
+
+    set macro_master [$db findMaster fakeregfile_64x64]
+    set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+    set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+    set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+    set pair_offset $::env(MACRO_PAIR_OFFSET)
+    set pair_west [expr {$core_lx + round(($core_mid_x + $pair_offset - $core_lx) / $site_width) * $site_width}]
+
+    foreach name $macros {x_step y orientation} [list \
+        0 [expr {$core_uy - $macro_height}] R0 \
+        1 [expr {$core_uy - $macro_height}] MY \
+        0 $core_ly R0 \
+        1 $core_ly MY] {
+        set x [expr {$pair_west + $x_step * $macro_width}]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+        set inst [$block findInst $name]
+        # The placer rounds up onto the track grid, so a macro that ends past the core edge goes one track lower.
+        if {[[$inst getBBox] yMax] > round($core_uy * $dbu)} {
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name $name -location [list $x [expr {$y - $m4_pitch}]] -orientation $orientation
+        }
+        $inst setPlacementStatus FIRM
+        lassign [$inst getLocation] placed_x placed_y
+        puts [format "floorplan: %s %s at %.3f %.3f" $name $orientation [expr {double($placed_x) / $dbu}] \
+            [expr {double($placed_y) / $dbu}]]
+    }
 }
 
 # PINS
@@ -178,6 +183,31 @@ if {[llength $unplaced]} {
 # SCAN FLOPS
 set scan_step swap
 source $flow_dir/scan.tcl
+
+# BUFFER SLICE REGIONS
+# Slices 0 and 1 hold rows 0 to 3 and stay in a region of the north half, slices 2 and 3 in one of the south
+# half, between the west and east offsets from the centre line that SLICE_REGION gives.
+# The regions take the slices' scan flops, so they are made after the swap.
+if {[info exists ::env(FLOP_BUFFER)] && [info exists ::env(SLICE_REGION)]} {
+    lassign $::env(SLICE_REGION) region_west region_east
+    set region_x0 [expr {round(($core_mid_x + $region_west) * $dbu)}]
+    set region_x1 [expr {round(($core_mid_x + $region_east) * $dbu)}]
+    set core_mid_y [expr {round(($core_ly + $core_uy) / 2 * $dbu)}]
+    foreach half {north south} slices {{0 1} {2 3}} y0 [list $core_mid_y [expr {round($core_ly * $dbu)}]] \
+        y1 [list [expr {round($core_uy * $dbu)}] $core_mid_y] {
+        set region [odb::dbRegion_create $block "buffer_slices_$half"]
+        odb::dbBox_create $region $region_x0 $y0 $region_x1 $y1
+        set members 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^front\.delay_buffer\.macro\[(\d)\]\.ram\.} [string map {\\ {}} [$inst getName]] -> slice]} continue
+            if {$slice ni $slices} continue
+            $region addInst $inst
+            incr members
+        }
+        puts [format "floorplan: region buffer_slices_%s, x %.3f to %.3f um, %d cells of slices %s" $half \
+            [expr {double($region_x0) / $dbu}] [expr {double($region_x1) / $dbu}] $members $slices]
+    }
+}
 
 # TAPS
 # Rows stop 2 um short of a macro's pin side and 1 row short of its other sides.

@@ -1,4 +1,4 @@
-# Draws the registers, macros and spare cells of the final layout by unit, for the README. Run as
+# Draws the registers, macros and spare cells of a layout by unit, for the README. Run as
 # klayout -zz -r flow/picture.py -rd instances=FILE -rd top=DESIGN -rd out=PNG.
 import re
 
@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 GROUPS = [
+    ("buffer slices", r"front\.delay_buffer\.macro\\?\[\d\\?\]\.ram\.(entries|read_)", "#00e5ff"),
     ("buffer macros", r"front\.delay_buffer\.macro", "#ffffff"),
     ("input stage and window", r"front\.input_stage", "#4e79a7"),
     ("gradient and product lanes", r"front\.lane", "#76b7b2"),
@@ -61,8 +62,13 @@ legend = layout.layer(101, 0)
 step = die_box.height() / (len(GROUPS) + 2)
 swatch = step * 0.6
 left = die_box.right + step
-for index, ((label, _, _), layer) in enumerate(zip(GROUPS, layers)):
-    y = die_box.top - (index + 1) * step
+# A block has either buffer macros or buffer slices, and the legend names only the kind it has.
+index = 0
+for (label, _, _), layer in zip(GROUPS, layers):
+    if label.startswith("buffer") and top.shapes(layer).is_empty():
+        continue
+    index += 1
+    y = die_box.top - index * step
     top.shapes(layer).insert(db.Box(left, int(y - swatch), int(left + swatch), int(y)))
     text = db.Text(label, db.Trans(db.Vector(int(left + 1.5 * swatch), int(y - swatch))))
     text.size = int(swatch)

@@ -1,15 +1,23 @@
-# Writes every placed instance of the final layout as one line: name, x0 y0 x1 y1 in um, for the picture. A spare
-# cell's line ends with tie, free or used.
+# Writes every placed instance of the final layout, or of the layout in PICTURE_DEF, as one line: name, x0 y0 x1 y1
+# in um, for the picture. A spare cell's line ends with tie, free or used.
 source [file join [file dirname [info script]] setup.tcl]
 
 foreach lef $lef_files {
     read_lef $lef
 }
-read_def $out/final.def
+set def $out/final.def
+if {[info exists ::env(PICTURE_DEF)]} {
+    set def $::env(PICTURE_DEF)
+}
+read_def $def
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set file [open $out/instances.txt w]
+set instances $out/instances.txt
+if {[info exists ::env(PICTURE_INSTANCES)]} {
+    set instances $::env(PICTURE_INSTANCES)
+}
+set file [open $instances w]
 set die [$block getDieArea]
 puts $file "die 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]"
 

@@ -64,7 +64,11 @@ for {set step 0} {$step < 28} {incr step} {
     }
 }
 set m5_offset [expr {$m5_centre - $core_lx}]
-puts [format "power grid: M5 pairs from %.3f um, %.3f um clear of the macro pin columns" $m5_centre $best_room]
+if {[llength $pin_columns]} {
+    puts [format "power grid: M5 pairs from %.3f um, %.3f um clear of the macro pin columns" $m5_centre $best_room]
+} else {
+    puts [format "power grid: M5 pairs from %.3f um, no macro pin columns" $m5_centre]
+}
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains Core -pins {M8 M9}
@@ -100,8 +104,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The buffer macros have their supply on M4 across the body: the M5 straps over them take it.
-define_pdn_grid -name buffer_macros -voltage_domains Core -macro -cells fakeregfile_64x64 -halo {0 0 0 0}
-add_pdn_connect -grid buffer_macros -layers {M4 M5}
+if {![info exists ::env(FLOP_BUFFER)]} {
+    define_pdn_grid -name buffer_macros -voltage_domains Core -macro -cells fakeregfile_64x64 -halo {0 0 0 0}
+    add_pdn_connect -grid buffer_macros -layers {M4 M5}
+}
 
 pdngen
 

@@ -94,46 +94,121 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-
-# MACROS
-set macros [lmap pair [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]] {lindex $pair 1}]
-expect {[llength $macros] == 4} "four buffer macros"
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# The floorplan moves each macro onto the M4 track grid, by less than one M4 pitch, so a macro within one pitch of
-# the core edge counts as flush with it.
-set m4_pitch [[$tech findLayer M4] getPitch]
-foreach inst $macros orientation {R0 MY R0 MY} edge {north north south south} {
-    set box [$inst getBBox]
-    expect {[$inst getOrient] eq $orientation} "[$inst getName] is $orientation"
-    if {$edge eq "north"} {
-        set gap [expr {[$core yMax] - [$box yMax]}]
-    } else {
-        set gap [expr {[$box yMin] - [$core yMin]}]
+# BUFFER SLICES
+# The macro-less derivative has no macro to place, so the macro checks give way to its four slices of flops. Slices
+# 0 and 1 hold rows 0 to 3 and lie in the north half, slices 2 and 3 in the south half. Each lies between the
+# front's lanes and the blend lanes, and is not spread over another unit: the box of the middle 90% of its flops in
+# each direction is at most 1,200 um2, and at least half the flops in that box are its own.
+proc centroid {insts} {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    expect {$gap >= 0 && $gap <= $m4_pitch} [format "%s flush with the %s core edge (%.3f um in, one M4 pitch %.3f um allowed)" \
-        [$inst getName] $edge [um $gap] [um $m4_pitch]]
-    expect {[$box xMin] > $centre_x && [$box xMin] < $centre_x + 0.2 * [$core dx]} "[$inst getName] just east of centre"
-}
-foreach {west east} $macros {
-    expect {[[$west getBBox] xMax] == [[$east getBBox] xMin]} "[$west getName] and [$east getName] back to back"
+    list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
 }
 
-# Keep-out: no standard cell within 2 um of a macro's pin side or one row of its other sides.
-foreach macro $macros {
-    set box [$macro getBBox]
-    set margin_x [expr {2.0 * $dbu}]
-    set margin_y [expr {0.27 * $dbu}]
-    set intruders 0
+if {[info exists ::env(FLOP_BUFFER)]} {
+    expect {[llength $macros] == 0} "no buffer macros, the delay buffer is in flops ([llength $macros] macros)"
+    set slices [dict create 0 {} 1 {} 2 {} 3 {}]
+    set front {}
+    set blend {}
+    set flops {}
+    set slice_of {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "BLOCK"} continue
-        set cell [$inst getBBox]
-        if {[$cell xMax] > [$box xMin] - $margin_x && [$cell xMin] < [$box xMax] + $margin_x &&
-            [$cell yMax] > [$box yMin] - $margin_y && [$cell yMin] < [$box yMax] + $margin_y} {
-            incr intruders
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match {*$_*} $name] || [[$inst getMaster] getType] ne "CORE"} continue
+        lappend flops $inst
+        if {[regexp {^front\.delay_buffer\.macro\[(\d)\]\.ram\.} $name -> slice]} {
+            dict lappend slices $slice $inst
+            dict set slice_of $inst $slice
+        } elseif {[regexp {^front\.lane} $name]} {
+            lappend front $inst
+        } elseif {[regexp {^(blend|output_stage)} $name]} {
+            lappend blend $inst
         }
     }
-    expect {$intruders == 0} "keep-out around [$macro getName] ($intruders cells inside)"
+    lassign [centroid $front] front_x
+    lassign [centroid $blend] blend_x
+    foreach slice {0 1 2 3} half {north north south south} {
+        set insts [dict get $slices $slice]
+        set count [llength $insts]
+        expect {$count == 1088} "slice $slice has 1,088 flops, 16 entries and the read data of 64 bits ($count)"
+        if {!$count} continue
+        lassign [centroid $insts] x y
+        if {$half eq "north"} {
+            expect {$y > $centre_y} [format "slice %d in the north half (centroid %.1f um, centre %.1f um)" $slice [um $y] [um $centre_y]]
+        } else {
+            expect {$y < $centre_y} [format "slice %d in the south half (centroid %.1f um, centre %.1f um)" $slice [um $y] [um $centre_y]]
+        }
+        expect {$x > $front_x && $x < $blend_x} [format "slice %d between the front's lanes and the blend lanes (%.1f um, lanes %.1f and %.1f um, %+.1f um from the centre line)" \
+            $slice [um $x] [um $front_x] [um $blend_x] [um [expr {$x - $centre_x}]]]
+        set xs [lsort -real [lmap inst $insts {expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0}}]]
+        set ys [lsort -real [lmap inst $insts {expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0}}]]
+        set low [expr {int(0.05 * $count)}]
+        set high [expr {int(0.95 * $count) - 1}]
+        lassign [list [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]] x0 x1 y0 y1
+        set area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+        set inside 0
+        set own 0
+        foreach inst $flops {
+            set box [$inst getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            if {$cx < $x0 || $cx > $x1 || $cy < $y0 || $cy > $y1} continue
+            incr inside
+            if {[dict exists $slice_of $inst] && [dict get $slice_of $inst] == $slice} {
+                incr own
+            }
+        }
+        expect {$area <= 1200.0 && $own >= 0.5 * $inside} [format "slice %d not spread: middle 90%% in %.0f um2, holding %d of its flops among %d" \
+            $slice $area $own $inside]
+    }
+} else {
+    # MACROS
+    set macros [lmap pair [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]] {lindex $pair 1}]
+    expect {[llength $macros] == 4} "four buffer macros"
+
+    # The floorplan moves each macro onto the M4 track grid, by less than one M4 pitch, so a macro within one pitch of
+    # the core edge counts as flush with it.
+    set m4_pitch [[$tech findLayer M4] getPitch]
+    foreach inst $macros orientation {R0 MY R0 MY} edge {north north south south} {
+        set box [$inst getBBox]
+        expect {[$inst getOrient] eq $orientation} "[$inst getName] is $orientation"
+        if {$edge eq "north"} {
+            set gap [expr {[$core yMax] - [$box yMax]}]
+        } else {
+            set gap [expr {[$box yMin] - [$core yMin]}]
+        }
+        expect {$gap >= 0 && $gap <= $m4_pitch} [format "%s flush with the %s core edge (%.3f um in, one M4 pitch %.3f um allowed)" \
+            [$inst getName] $edge [um $gap] [um $m4_pitch]]
+        expect {[$box xMin] > $centre_x && [$box xMin] < $centre_x + 0.2 * [$core dx]} "[$inst getName] just east of centre"
+    }
+    foreach {west east} $macros {
+        expect {[[$west getBBox] xMax] == [[$east getBBox] xMin]} "[$west getName] and [$east getName] back to back"
+    }
+
+    # Keep-out: no standard cell within 2 um of a macro's pin side or one row of its other sides.
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set margin_x [expr {2.0 * $dbu}]
+        set margin_y [expr {0.27 * $dbu}]
+        set intruders 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] eq "BLOCK"} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] > [$box xMin] - $margin_x && [$cell xMin] < [$box xMax] + $margin_x &&
+                [$cell yMax] > [$box yMin] - $margin_y && [$cell yMin] < [$box yMax] + $margin_y} {
+                incr intruders
+            }
+        }
+        expect {$intruders == 0} "keep-out around [$macro getName] ($intruders cells inside)"
+    }
 }
 
 # PINS

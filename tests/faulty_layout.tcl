@@ -60,18 +60,31 @@ if {$::env(FAULT) eq "slvt"} {
 
 # FLOORPLAN
 # The first macro moves two M4 pitches off the north core edge, and one signal net gets a wire on M8. Lane pins,
-# scan chains and the power grid get a fault each below.
+# scan chains and the power grid get a fault each below. Without macros, the flops of buffer slice 0 move by half
+# the core's height into the south half instead.
 if {$::env(FAULT) eq "floorplan"} {
     set tech [ord::get_db_tech]
-    set macro [$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "BLOCK"} continue
-        $inst getName
-    }]] 0]]
-    lassign [$macro getLocation] x y
-    $macro setPlacementStatus PLACED
-    $macro setLocation $x [expr {$y - 2 * [[$tech findLayer M4] getPitch]}]
-    $macro setPlacementStatus FIRM
-    puts "faulty_layout: [$macro getName] moved two M4 pitches south"
+    if {[info exists ::env(FLOP_BUFFER)]} {
+        set shift [expr {[[$block getCoreArea] dy] / 2}]
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^front\.delay_buffer\.macro\[0\]\.ram\.} [string map {\\ {}} [$inst getName]]]} continue
+            lassign [$inst getLocation] x y
+            $inst setLocation $x [expr {$y - $shift}]
+            incr moved
+        }
+        puts "faulty_layout: $moved cells of buffer slice 0 moved [expr {double($shift) / [$tech getDbUnitsPerMicron]}] um south"
+    } else {
+        set macro [$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "BLOCK"} continue
+            $inst getName
+        }]] 0]]
+        lassign [$macro getLocation] x y
+        $macro setPlacementStatus PLACED
+        $macro setLocation $x [expr {$y - 2 * [[$tech findLayer M4] getPitch]}]
+        $macro setPlacementStatus FIRM
+        puts "faulty_layout: [$macro getName] moved two M4 pitches south"
+    }
 
     set net [$block findNet pred_start]
     if {[$net getWire] ne "NULL"} {
