@@ -272,12 +272,12 @@ early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff_early
 
 # The sign-off command judges the block, then the project's own checks run on the final layout. Both must pass.
-# make signoff does so for both grades, for revision 2 of each, for the speed grade and for the compact derivative,
-# make signoff-block for BLOCK alone.
+# make signoff does so for both grades, for revision 2 of each, for the speed grade and for both derivatives, make
+# signoff-block for BLOCK alone.
 .PHONY: signoff-block
 signoff:
 	@status=0; \
-	for block in cpb cpb8 cpb_eco cpb8_eco cpb_fast cpb_compact; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
+	for block in cpb cpb8 cpb_eco cpb8_eco cpb_fast cpb_compact cpb_flopbuf; do $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; done; \
 	exit $$status
 
 signoff-block: finish picture
@@ -301,10 +301,11 @@ FORCE:
 # then at each block, side by side: the lock, design, bench, coverage and mutants by the sign-off command, the flow
 # through global placement with its checks, the early sign-off of the placed design and equivalence of the placed
 # netlist with the RTL. At revision 2 of each grade the lock, design, bench, coverage and mutants run on the
-# patched copy, and the speed grade and the compact derivative run all of the block checks on it.
+# patched copy, and the speed grade and the derivatives run all of the block checks on it. The function checks run
+# once for blocks whose design descriptions are equal, so the compact derivative takes those of cpb_eco.
 .PHONY: test model-test cases-check function
 test:
-	tests/run_checks.sh model-test cases-check -- cpb cpb8 cpb_eco cpb8_eco cpb_fast cpb_compact
+	tests/run_checks.sh model-test cases-check -- cpb cpb8 cpb_eco cpb8_eco cpb_fast cpb_compact cpb_flopbuf
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
