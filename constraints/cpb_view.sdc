@@ -16,9 +16,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The buffer macro has a typical view only, so its own delays get 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# The buffer macro has a typical view only, so its own delays get 10% each way. The macro-less derivative, whose
+# settings name its slice in FLOP_BUFFER, has no macro.
+if {![info exists ::env(FLOP_BUFFER)] || $::env(FLOP_BUFFER) eq ""} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+}
 
 # TEST CONTROL
 # scan_mode selects the reset synchronizers' bypass, which only a test uses. Held low, the reset ports keep the

@@ -6,13 +6,16 @@ synth = "build/cpb_flopbuf/synth/cpb.v"
 def = "build/cpb_flopbuf/flow/final.def"
 gds = "build/cpb_flopbuf/flow/cpb.gds"
 
+# The constraints leave out the macro's derates where FLOP_BUFFER names the slice.
 [[mode]]
 name = "func"
 sdc = ["constraints/cpb.sdc"]
+vars = { FLOP_BUFFER = "flopbuf/cpb_buffer_ram.v" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cpb.sdc"]
+vars = { FLOP_BUFFER = "flopbuf/cpb_buffer_ram.v" }
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S TABLE
 # The decoder top releases rst_core_n from a clk_core register, timed like the prediction ports.
