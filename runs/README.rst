@@ -710,6 +710,60 @@ utilization is the final layout's. The columns are those of release 1.3.
      - 68.3%
      - `Release 1.5`_
 
+
+Release 1.6
+-----------
+
+Runs 44 and 45 lay out the macro-less derivative ``cpb_flopbuf``. Netlist FB is the patched copy of revision 2
+with the four buffer slices of flops in place of the macro wrapper, synthesized at 889 ps. Setup is the flow's at
+SS and hold its at FF, extracted after routing, and the utilization is the final layout's (the placed layout's for
+run 45). The columns are those of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 44
+     - FB
+     - first layout of ``cpb_flopbuf``: no macro, the slices placed from the pins and the data flow, placement
+       density 0.63, everything else as in ``cpb``
+     - hand-off views; sign-off with ``--record`` and the own checks
+     - +20.3
+     - +18.9
+     - 0
+     - +10.4
+     - 1,046
+     - 0
+     - 0
+     - 63.9%
+     - `Release 1.6`_
+   * - 45
+     - FB
+     - run 44's netlist with the slices in regions 4 to 40 um east of the centre line (``SLICE_REGION``)
+     - placement; not kept, since the mask store moved between the front and the slices
+     - +16.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 62.8%
+     - `Release 1.6`_
+
+.. _Release 1.6: release_1_6.rst
 .. _Release 1.5: release_1_5.rst
 .. _Release 1.4: release_1_4.rst
 .. _Release 1.3: release_1_3.rst

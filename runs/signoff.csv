@@ -95,3 +95,19 @@ cpb_fast,setup_slack_ns,0.018314
 cpb_fast,synth_cells,49402
 cpb_fast,timed_endpoints,56072
 cpb_fast,wire_length_um,274973
+cpb_flopbuf,bench_block_cycles,1056
+cpb_flopbuf,bench_latency_cycles,26
+cpb_flopbuf,cell_area_um2,11293.4
+cpb_flopbuf,core_area_um2,17761.9
+cpb_flopbuf,die_area_um2,18347.5
+cpb_flopbuf,excepted_endpoints,292
+cpb_flopbuf,exceptions,11
+cpb_flopbuf,hold_slack_ns,0.010262
+cpb_flopbuf,latency_spread_cycles,0
+cpb_flopbuf,max_delays_ns,13.778
+cpb_flopbuf,period_ns,0.889
+cpb_flopbuf,power_mw,21.6686
+cpb_flopbuf,setup_slack_ns,0.024636
+cpb_flopbuf,synth_cells,55057
+cpb_flopbuf,timed_endpoints,72976
+cpb_flopbuf,wire_length_um,312655
