@@ -55,6 +55,15 @@ drop and power. Three findings held. They carry the plan review's names R1 to
 R3 and stand last in the table, marked with the release. The earlier rows R1
 to R11 are those of the first plan review.
 
+Release 1.6 adds ``cpb_flopbuf``, the 4-lane block of revision 2 at
+1.125 GHz in the outline and with the pins of ``cpb``, with its delay buffer in
+scan flops instead of register-file macros. Its plan was read by one reader,
+given the requirements, the whole plan and the released repository, who
+hunted faults of all three kinds, traced the buffer's write and read enables in
+the RTL and recomputed the indexing, area, rows, scan lengths and power. Three
+findings held, F1 to F3. A fourth, F4, was not taken and is kept with the
+reason. The four stand last in the table, marked with the release.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -592,6 +601,59 @@ to R11 are those of the first plan review.
        output pins in one band per lane, with its planted fault), the pin
        plan check against ``cpb``'s abstract (with its planted fault), and the
        integration notes' pin table
+   * - F1 (1.6)
+     - A write-side check of the buffer slice stops the bench in ordinary
+       runs. The write enable is every accepted column's valid bit, border and
+       padding columns included, and the read enable is set for output
+       columns only. A left border column written at address 6 (index 3) is
+       never read, and the column written 32 cycles later at address 38 takes
+       index 3, so a check of overwrites fires in the workload run. After a
+       core reset in mid-traffic the counters restart and the slice, which
+       has no reset, fires again.
+     - high
+     - The check is on the read side (Macro-less derivative, Buffer slice):
+       in every cycle whose read enable is high, the entry read was last
+       written exactly 27 cycles before, from the same 6-bit address. It
+       needs no reset.
+     - the slice's read-side check in ``flopbuf/cpb_buffer_ram.v``, which did
+       not fire in the 12 bench runs at ``cpb_flopbuf`` in Verilator and in
+       the four-state simulator, and ``make BLOCK=cpb_flopbuf slice-fault``,
+       where it stops the workload in cycle 95 on a copy of the slice indexed
+       by address bits 3:0
+   * - F2 (1.6)
+     - The depth proof's lemma is off by one. Two columns written within 32
+       cycles need not differ in address bits 4:1: 31 cycles apart from an
+       odd address they meet, as addresses 1 and 32 do. The design holds,
+       since the read comes at 27 cycles, but the proof and its margin were
+       wrong.
+     - medium
+     - The lemma covers writes 2 to 30 cycles apart, which leaves 3 cycles
+       over the read delay of 27, and the slice may serve a read delay of at
+       most 30.
+     - the specification's depth proof (Macro-less derivative, Buffer slice)
+       and the slice's read-side check, as for F1
+   * - F3 (1.6)
+     - A seventh level was not budgeted in CI. CI took 1,078 s at six
+       configurations (270 processor-minutes on 15 cores) and 1,289 s on a
+       slower machine. One more function check and flow chain adds about 50
+       processor-minutes, about 21 minutes in all.
+     - medium
+     - The function checks run once for configurations whose design
+       descriptions are equal byte for byte (Macro-less derivative,
+       Continuous integration). That of ``cpb_compact`` equals that of
+       ``cpb_eco``, so one run stands for both.
+     - ``tests/run_checks.sh``, which runs the function checks once for equal
+       design descriptions, and the CI time in the README
+   * - F4 (1.6)
+     - The cell ceiling of the new level, 112,000, is above the 100,000 of
+       ``cpb``.
+     - none
+     - Not taken. The ceiling is twice the level's own estimate of about
+       55,700 cells, as for every level, since its 4,096 buffer bits are
+       flops. The statement of work's 50,000 cells is an estimate for the
+       block with four SRAM macros, and the derivative keeps every target of
+       the statement of work.
+     - the locked limits of ``cpb_flopbuf``
 
 The readers also recomputed the following and found them sound:
 
@@ -664,3 +726,16 @@ For release 1.5 the reader recomputed the following and found them sound:
 - about 741 M7 tracks left free for the top
 - IR drop near 1.8% and power under 40.1 mW, as estimates, and CI well under
   20 minutes
+
+For release 1.6 the reader recomputed the following and found them sound:
+
+- accepted columns at least 2 cycles apart in every mode at 4 lanes, and read
+  and write indices 13 or 14 apart in every cycle
+- the read and write timing of the gated macro that the slice replaces, and
+  unknown values only in entries never loaded
+- about 2,250 flops per scan chain, about 1,940 um2 of slices, 59.5% of the
+  core of ``cpb`` at the start and a density floor of about 0.60
+- workload power well under 45 mW
+
+The reader also named the hold paths of the slices' write data as a risk, and
+the specification (Macro-less derivative, Scan, hold and power) budgets them.

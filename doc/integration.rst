@@ -16,16 +16,20 @@ differs for ``cpb8``. Release 1.4 adds ``cpb_fast``, the 4-lane macro ``cpb``
 of revision 2 closed at 1.25 GHz in the same outline and with the same pins,
 and The speed grade gives what differs for it. Release 1.5 adds ``cpb_compact``,
 the 4-lane macro ``cpb`` of revision 2 at 1.125 GHz in an outline of its own
-with the same pins, and The compact derivative gives what differs for it. The
-behaviour at the pins is fixed in the interface description and the arithmetic
-in the specification.
+with the same pins, and The compact derivative gives what differs for it.
+Release 1.6 adds ``cpb_flopbuf``, the 4-lane macro ``cpb`` of revision 2 at
+1.125 GHz in the outline and with the pins of ``cpb``, whose delay buffer is in
+scan flops instead of four register-file macros, and The macro-less derivative
+gives what differs for it. The behaviour at the pins is fixed in the interface
+description and the arithmetic in the specification.
 
 Every layout figure here is that of revision 2 (Revision 2), from
 |run-signoff| and the hand-off views that it built, for ``cpb`` and for
 ``cpb8``, and that of ``cpb_fast`` from the same run. The layouts of revision 2
 are those of release 1.3, byte for byte. The figures of ``cpb_compact`` are those
-of |run-signoff-compact|. Such figures appear as named slots, and all of them are listed
-together at the end of these notes. Rules and budgets hold whatever the run
+of |run-signoff-compact|, and those of ``cpb_flopbuf`` of |run-signoff-flopbuf|.
+Such figures appear as named slots, and all of them are listed together at the
+end of these notes. Rules and budgets hold whatever the run
 gives.
 
 Placement
@@ -783,6 +787,103 @@ y = 0 and the north edge, each 0.084 um deep into the outline.
      - |cmp-ss-insertion-reg|
      - |cmp-ff-insertion-reg|
 
+The macro-less derivative
+-------------------------
+
+``cpb_flopbuf`` is the hard macro ``cpb`` of revision 2 at 1.125 GHz with its
+delay buffer in scan flops instead of the four ``fakeregfile_64x64`` macros,
+for a decoder whose memory plan has no 64 x 64 register file or whose chip
+would test one only by memory BIST. The block holds no memory macro. Every
+storage bit, the buffer's included, is a scan flop on one of the eight chains,
+so scan covers the whole block and it needs no memory BIST. It takes the place
+of ``cpb`` unchanged: everything above holds for it except what this section
+gives.
+
+- Outline, pins, pin order, free M7 tracks, supply pins and obstructions are
+  those of ``cpb``, and its abstract equals that of ``cpb`` (``make
+  check-views`` compares them). A top placed and routed against the abstract
+  of ``cpb`` needs no change.
+- Clocks, modes, port budgets, function and register map are those of
+  revision 2 of ``cpb`` (``cpb_eco``), with the ID register at 0x43504202.
+  Latency is 26 cycles and a 64x64 block takes 1,056 cycles, as the workload
+  run measured.
+- No power goes to memory macros. The timing, power and IR drop rest on the
+  standard cells' corners alone, and none of them on the macro's typical-only
+  model. The arcs of the views carry the block's 5% on-chip variation with no
+  macro term.
+- The chains are |fb-chain-lengths| flops, from chain 0 to chain 7, so a chain
+  load at 100 MHz takes about 22.5 us.
+- The port registers lie within |fb-port-skew| of the mean arrival at SS in
+  the functional mode.
+
+A chip links the views of exactly one 4-lane grade. ``cpb_flopbuf`` is the
+macro ``cpb`` with the same Liberty cell and GDS top cell as the other 4-lane
+grades, so its views are kept apart as a library of their own: the Liberty
+libraries are named ``cpb_flopbuf_ss`` and ``cpb_flopbuf_ff``, and its views
+lie in ``build/cpb_flopbuf/flow`` under the file names of ``cpb``.
+
+.. list-table:: ``cpb_flopbuf`` against ``cpb`` (sign-off figures of |run-signoff-flopbuf|)
+   :header-rows: 1
+
+   * - Figure
+     - ``cpb`` (revision 2)
+     - ``cpb_flopbuf``
+   * - delay buffer
+     - four 64 x 64 register-file macros
+     - four slices of 16 x 64 scan flops
+   * - cells after synthesis
+     - |eco-synth-cells|
+     - |fb-synth-cells|
+   * - utilization after placement, at the end
+     - 56.9%, |eco-utilization|
+     - |fb-utilization-placed|, |fb-utilization|
+   * - worst setup slack at SS, hold slack at FF
+     - |eco-setup|, |eco-hold|
+     - |fb-setup|, |fb-hold|
+   * - SS view's ``minimum_period`` of ``clk_core``
+     - |eco-min-period| (estimate)
+     - |fb-min-period|
+   * - workload power at TT
+     - |eco-power| (estimate)
+     - |fb-power|
+   * - SLVT share of cells
+     - |eco-slvt|
+     - |fb-slvt|
+   * - hold buffers
+     - |eco-hold-buffers|
+     - |fb-hold-buffers|
+   * - port registers from the mean clock arrival (func, SS)
+     - |fig-port-skew|
+     - |fb-port-skew|
+
+.. list-table:: Static IR drop of ``cpb_flopbuf``, 3% per rail
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block, from its M9 pins
+     - Left for the top's grid, to those pins
+   * - VDD
+     - |fb-ir-vdd|
+     - |fb-ir-top-vdd|
+   * - VSS
+     - |fb-ir-vss|
+     - |fb-ir-top-vss|
+
+The drop is measured with the workload run's power and no macro term.
+
+.. list-table:: Clock insertion delay of ``cpb_flopbuf``, from the pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS, latest and earliest
+     - FF, latest and earliest
+   * - ``clk_core``
+     - |fb-ss-insertion-core|
+     - |fb-ff-insertion-core|
+   * - ``clk_reg``
+     - |fb-ss-insertion-reg|
+     - |fb-ff-insertion-reg|
+
 Hand-off views
 --------------
 
@@ -796,7 +897,13 @@ instead (``cpb8.gds``, ``cpb8.lef``, ``cpb8_ss.lib``, ``cpb8_ff.lib``,
 ``cpb8_shift.sdc``), and each holds and leaves out the same as its counterpart.
 ``make BLOCK=cpb_fast`` writes those of the speed grade into
 ``build/cpb_fast/flow`` under the file names of ``cpb``, with the Liberty
-libraries named ``cpb_fast_ss`` and ``cpb_fast_ff``.
+libraries named ``cpb_fast_ss`` and ``cpb_fast_ff``. In the same way
+``make BLOCK=cpb_compact`` writes those of the compact derivative into
+``build/cpb_compact/flow`` (``cpb_compact_ss`` and ``cpb_compact_ff``), and
+``make BLOCK=cpb_flopbuf`` those of the macro-less derivative into
+``build/cpb_flopbuf/flow`` (``cpb_flopbuf_ss`` and ``cpb_flopbuf_ff``). The
+views of ``cpb_flopbuf`` hold no buffer macro: its GDS is the whole layout,
+and its netlist and SDC name no macro.
 
 .. list-table::
    :header-rows: 1
@@ -847,7 +954,8 @@ libraries named ``cpb_fast_ss`` and ``cpb_fast_ff``.
 
 The buffer macro has a typical-only timing and power model. Every figure that
 rests on it is an estimate: the paths into and out of the macros and so the
-views' ``minimum_period``, the power and the IR drop.
+views' ``minimum_period``, the power and the IR drop. No figure of
+``cpb_flopbuf`` rests on it.
 
 Figures of the sign-off run
 ---------------------------
@@ -944,3 +1052,24 @@ views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 .. |cmp-hold-buffers| replace:: 1,382
 .. |cmp-utilization-placed| replace:: 66.8%
 .. |cmp-utilization| replace:: 68.3%
+
+.. |run-signoff-flopbuf| replace:: run 44 of the run records, the sign-off of ``cpb_flopbuf`` with ``--record``
+.. |fb-chain-lengths| replace:: 2,247 for chains 0 to 6 and 2,241 for chain 7
+.. |fb-port-skew| replace:: 3.6 ps
+.. |fb-ss-insertion-core| replace:: 207 to 235 ps
+.. |fb-ff-insertion-core| replace:: 122 to 143 ps
+.. |fb-ss-insertion-reg| replace:: 258 to 264 ps
+.. |fb-ff-insertion-reg| replace:: 153 to 156 ps
+.. |fb-min-period| replace:: 870.2 ps
+.. |fb-ir-vdd| replace:: 0.33% (2.29 mV)
+.. |fb-ir-vss| replace:: 0.29% (2.03 mV)
+.. |fb-ir-top-vdd| replace:: 2.67% (18.7 mV)
+.. |fb-ir-top-vss| replace:: 2.71% (19.0 mV)
+.. |fb-power| replace:: 21.7 mW
+.. |fb-setup| replace:: +24.6 ps
+.. |fb-hold| replace:: +10.3 ps
+.. |fb-synth-cells| replace:: 55,057
+.. |fb-slvt| replace:: 5.4%
+.. |fb-hold-buffers| replace:: 1,046
+.. |fb-utilization-placed| replace:: 62.5%
+.. |fb-utilization| replace:: 63.9%

@@ -32,6 +32,14 @@ the outline and the pins' positions along each edge differ. Where this note
 speaks of ``cpb``, it holds for ``cpb_compact`` too, with the ID register at
 0x43504202.
 
+``cpb_flopbuf`` is the macro-less derivative of the 4-lane block: the hard
+macro ``cpb`` of revision 2 at 1.125 GHz in the outline and with the pins of
+``cpb``, with its delay buffer in scan flops instead of register-file macros.
+Its pins, pin positions, port budgets, clocks, cycle behaviour and register map
+are those of revision 2 of ``cpb`` (``cpb_eco``), and nothing at the pins tells
+the two apart. Where this note speaks of ``cpb``, it holds for ``cpb_flopbuf``
+too, with the ID register at 0x43504202.
+
 Ports
 -----
 
@@ -687,11 +695,11 @@ Integration
 
 The decoder top places two identical instances, one in each pipe. They share
 no state, and a reset of one has no effect on the other. A chip links the views
-of exactly one 4-lane grade, ``cpb``, ``cpb_fast`` or ``cpb_compact``: each is
-the macro ``cpb`` with the same pins, the first two with the same outline and
-the third with its own, and their Liberty libraries are named ``cpb_ss`` and
-``cpb_ff``, ``cpb_fast_ss`` and ``cpb_fast_ff``, or ``cpb_compact_ss`` and
-``cpb_compact_ff``. Placement, routing
-over the block, power, the timing views, reset sequencing, throughput by block
-shape and test are in the integration notes (Compound prediction blender
-integration notes).
+of exactly one 4-lane grade, ``cpb``, ``cpb_fast``, ``cpb_compact`` or
+``cpb_flopbuf``: each is the macro ``cpb`` with the same pins, ``cpb_compact``
+in an outline of its own and the others in that of ``cpb``, and their Liberty
+libraries are named ``cpb_ss`` and ``cpb_ff``, ``cpb_fast_ss`` and
+``cpb_fast_ff``, ``cpb_compact_ss`` and ``cpb_compact_ff``, or
+``cpb_flopbuf_ss`` and ``cpb_flopbuf_ff``. Placement, routing over the block,
+power, the timing views, reset sequencing, throughput by block shape and test
+are in the integration notes (Compound prediction blender integration notes).
