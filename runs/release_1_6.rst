@@ -216,3 +216,20 @@ The slices took their regions, each within 482 to 518 um2, but the other units d
 to the east edge, 34 um beyond the slices that feed them (table above). Setup after placement fell from +20.3 to
 +16.3 ps. The regions are not kept, and ``cpb_flopbuf`` is placed without them. The slices therefore stand 18 to 26
 um west of the centre line, not where the macro pairs stood, with the data flow of ``cpb`` otherwise intact.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 3989b42 (tagged ``v1.6``), with an empty HOME and a minimal PATH, on the
+machine of runs 44 and 45, with nothing else running:
+
+::
+
+  SKIP cpb_compact function: its design description equals cpb_eco's, whose function run stands for it
+  PASS cpb_flopbuf function (918 s)
+  PASS cpb_flopbuf early (775 s)
+  33 passed, 0 failed, 1 skipped in 1048 s
+
+The seventh configuration added five checks, and the skipped function run of ``cpb_compact`` took one away: 1,048 s
+against 1,078 s for 28 checks at six configurations at release 1.5. The longest chains are the early sign-off
+(716 to 775 s, after 140 to 159 s of placement) and the function checks (862 to 933 s).
