@@ -714,10 +714,11 @@ utilization is the final layout's. The columns are those of release 1.3.
 Release 1.6
 -----------
 
-Runs 44 and 45 lay out the macro-less derivative ``cpb_flopbuf``. Netlist FB is the patched copy of revision 2
-with the four buffer slices of flops in place of the macro wrapper, synthesized at 889 ps. Setup is the flow's at
-SS and hold its at FF, extracted after routing, and the utilization is the final layout's (the placed layout's for
-run 45). The columns are those of release 1.5.
+Runs 44 and 45 lay out the macro-less derivative ``cpb_flopbuf``, and runs 46 and 47 are the release runs. Netlist
+FB is the patched copy of revision 2 with the four buffer slices of flops in place of the macro wrapper,
+synthesized at 889 ps. Setup is the flow's at SS and hold its at FF, extracted after routing, and the utilization
+is the final layout's (the placed layout's for run 45). The columns are those of release 1.5; the figures of run 47
+are those of ``cpb_flopbuf``.
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +762,35 @@ run 45). The columns are those of release 1.5.
      - -
      - -
      - 62.8%
+     - `Release 1.6`_
+   * - 46
+     - J4, J8, ECO, F4, FB
+     - none: the release run of commit 3989b42, all seven configurations from a clean clone
+     - hand-off views of all seven, with the final DEFs of release 1.5 and of run 44; ``SIGNOFF PASS`` at ``cpb``
+       and ``cpb8``; stopped with the machine during the sign-off of ``cpb_eco`` and before any ``--release`` run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.6`_
+   * - 47
+     - J4, J8, ECO, F4, FB
+     - none: the release run of commit 3989b42 made again on a new machine, all seven configurations from a clean
+       clone
+     - ``make signoff``: ``SIGNOFF PASS`` at all seven with the own checks passing; ``--release`` at
+       ``cpb_flopbuf`` and ``cpb``: see the record
+     - +20.3
+     - +18.9
+     - 0
+     - +10.4
+     - 1,046
+     - 0
+     - 0
+     - 63.9%
      - `Release 1.6`_
 
 .. _Release 1.6: release_1_6.rst

@@ -217,6 +217,139 @@ to the east edge, 34 um beyond the slices that feed them (table above). Setup af
 +16.3 ps. The regions are not kept, and ``cpb_flopbuf`` is placed without them. The slices therefore stand 18 to 26
 um west of the centre line, not where the macro pairs stood, with the data flow of ``cpb`` otherwise intact.
 
+Run 46: first release run, not completed
+----------------------------------------
+
+A clean clone of commit 3989b42 (tagged ``v1.6``) in a folder of its own, with a fresh build folder and a copy of
+the locked files beside the clone, on the machine of runs 44 and 45. ``make signoff`` started there at 00:16; from
+the minute after, ``make BLOCK=NAME finish picture`` built the other six configurations in the same clone, one
+after another (148 to 365 s each), so that the loop found them built. All seven final DEFs equalled those of the
+table below. ``make signoff`` gave ``SIGNOFF PASS`` at ``cpb`` (29 checks) and ``cpb8`` (29 checks), with the own
+checks passing, and the machine stopped during the sign-off of ``cpb_eco``, before any ``--release`` run; the build
+folder was lost with it. Run 47 made the release run again from the start.
+
+Run 47: release run
+-------------------
+
+The release run made again on a new machine (15 cores, 47 GB) by the same steps: a clean clone of commit 3989b42
+(tagged ``v1.6``) in a folder of its own, with a fresh build folder and a copy of the locked files beside the
+clone. ``make signoff`` started there at 01:40 and rebuilt ``cpb`` from synthesis; from 01:41, ``make BLOCK=NAME
+finish picture`` built the other six in the same clone, one after another (``cpb8`` in 385 s, ``cpb_fast`` in 468
+s, ``cpb_compact`` in 441 s, ``cpb_flopbuf`` in 321 s, ``cpb_eco`` in 180 s and ``cpb8_eco`` in 220 s), so that the
+loop found them built and went straight to their sign-offs. The final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Final DEF, MD5
+     - Equal to
+   * - ``cpb``
+     - 218e54ef711ca3b5686d0121a4a8a328
+     - release 1.5
+   * - ``cpb8``
+     - ff531677f48c01ee898604b535ec1586
+     - release 1.5
+   * - ``cpb_eco``
+     - a351364f531860c73814b8d498ce6e10
+     - release 1.5
+   * - ``cpb8_eco``
+     - ace37e3f076da0f2479c5d03fe2c783d
+     - release 1.5
+   * - ``cpb_fast``
+     - 9e0b7bf70aefe93089695d1d5ba512e7
+     - release 1.5
+   * - ``cpb_compact``
+     - 755a2008eb30813fade52e1dc24189c7
+     - release 1.5
+   * - ``cpb_flopbuf``
+     - a032afb6895989e620baabf8924d09e6
+     - run 44
+
+The six released configurations' final DEFs equal release 1.5's byte for byte, and that of ``cpb_flopbuf`` equals
+run 44's.
+
+``make signoff`` ended with exit status 0 after 12,990 s (3 h 36 min), at 05:16. Each sign-off compared the lock
+itself (3 of 3 items passed), and the project's own checks passed at every configuration: scan flush, four-state
+reset of the synthesized and the routed netlist, broadcast fanout, SLVT share, hold buffers, spare cells, the
+floorplan check, the ports' arcs and library names in both views with their faults, at ``cpb_compact`` the pin
+plan against ``cpb``'s and at ``cpb_flopbuf`` the abstract and the pin plan against ``cpb``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff``
+     - Sign-off time (s)
+     - ``--release``
+     - ``--release`` time (s)
+   * - ``cpb``
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,785
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,534
+   * - ``cpb8``
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,685
+     - not run
+     - -
+   * - ``cpb_eco``
+     - ``SIGNOFF PASS``, 30 checks
+     - 1,248
+     - not run
+     - -
+   * - ``cpb8_eco``
+     - ``SIGNOFF PASS``, 30 checks
+     - 1,887
+     - not run
+     - -
+   * - ``cpb_fast``
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,500
+     - not run
+     - -
+   * - ``cpb_compact``
+     - ``SIGNOFF PASS``, 29 checks
+     - 1,420
+     - not run
+     - -
+   * - ``cpb_flopbuf``
+     - ``SIGNOFF PASS``, 28 checks
+     - 1,834
+     - ``SIGNOFF PASS``, 28 checks
+     - 1,867
+
+The sign-off times are those of each run's last check; those of ``cpb`` and ``cpb8`` ran beside the builds of
+the other configurations. The checks not applicable were frozen (but at the two configurations of the metal-only
+ECO), antenna, rebuilt, levels and faults, and at ``cpb_flopbuf`` also macros (the layout holds no macro).
+``cpb_flopbuf`` passes one check more than in run 44: its record check, which run 44 wrote.
+
+``signoff run signoff/NAME.toml --release --out build/signoff_release_NAME`` then ran at ``cpb_flopbuf`` and at
+``cpb``, in the same clone, on the build that ``make signoff`` had signed off, each alone once the loop had ended
+(05:16 to 06:14). Each gave the verdict of ``make signoff`` on the same checks.
+The other five released configurations did not run ``--release`` in this release: with an empty pending list and
+no release-only check, ``--release`` at a released level repeats the verdict of ``make signoff`` on the same build,
+as runs 39 and 43 showed at every level, and their final DEFs are those of release 1.5, whose ``--release`` runs
+(run 43) passed.
+
+Against the records: the 16 figures that ``runs/signoff.csv`` holds for each configuration (latency, block
+cycles, cells, areas, wire length, power, period, setup and hold slack, endpoints, exceptions and the latency
+spread) are the same in the loop's report of each of the seven and in the ``--release`` reports of
+``cpb_flopbuf`` and ``cpb``, to the six digits of the file. At ``cpb_flopbuf`` the report gives the README's
+figures: die 18,347.5 um2 (154.440 x 118.800 um), 62,488 placed cells with 11,293 um2 of cell area, 63.9%
+utilization, setup +24.6 ps (func, SS), hold +32.3, +19.1 and +10.3 ps at SS, TT and FF, 21.7 mW with no macro
+term, IR drop 0.33% (2.29 mV), clock skew 19.7 ps and clock-pin slew 32.9 ps, router and DRC violations 0, 99.8%
+of lines and branches and 29 of 30 mutants; ``make hold-buffers`` counts 1,046 and the spare-cell check 63
+islands with 1,212 cells. The floorplan check found the chains of run 44 (seven of 2,247 flops and one of 2,241),
+each slice of 1,088 flops in its half between the front's lanes and the blend lanes, 18.2 to 25.8 um west of the
+centre line, and none spread.
+
+The report lines are in ``signoff_report_1_6.txt``, after run 44's (the loop, in the order of ``make signoff``),
+and ``release_report_1_6.txt`` (the two ``--release`` runs). Both keep, of each log, the lines that the sign-off
+command and the project's own checks print, with the filter::
+
+  grep -E '^(signoff 1\.|PASS  |FAIL  |N/A   |OPEN  |SIGNOFF |figures: |        note: |      [a-z]|check_floorplan: |faulty_view: |check_pin_plan|pin_plan)'
+
 CI
 --
 
