@@ -366,3 +366,19 @@ machine of runs 44 and 45, with nothing else running:
 The seventh configuration added five checks, and the skipped function run of ``cpb_compact`` took one away: 1,048 s
 against 1,078 s for 28 checks at six configurations at release 1.5. The longest chains are the early sign-off
 (716 to 775 s, after 140 to 159 s of placement) and the function checks (862 to 933 s).
+
+``.ci/run`` again from a clean clone of commit bde8971 (the release run's records and the README; the code is that
+of 3989b42), with an empty HOME and a minimal PATH, on the machine of run 47 after the release run, with nothing
+else running:
+
+::
+
+  SKIP cpb_compact function: its design description equals cpb_eco's, whose function run stands for it
+  PASS cpb_flopbuf function (1098 s)
+  PASS cpb_flopbuf early (912 s)
+  33 passed, 0 failed, 1 skipped in 1275 s
+
+with 1,285 s for the whole of ``.ci/run``. That is 75 s over the aim of 20 minutes on this machine, whose
+function checks took 1,047 to 1,110 s against 862 to 933 s on the machine of runs 44 and 45 for the same code, and
+its early sign-offs 819 to 912 s against 716 to 775 s. The cause was not found: the sign-offs of run 47's loop
+took no longer than those of run 43 on the earlier machine. No check was changed for it.
