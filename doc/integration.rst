@@ -316,8 +316,8 @@ be released in either order.
   earlier than ``E3``.
 - ``rst_reg_n`` is asserted and released asynchronously. The requester holds
   ``reg_req`` low while it is low, and may raise it at any ``clk_reg`` edge
-  after the release. ``reg_ack`` is low during and after the reset until the
-  next access is acknowledged.
+  after the release. ``reg_ack`` is low from the first ``clk_reg`` edge after
+  ``rst_reg_n`` falls until the next access is acknowledged.
 
 In the functional mode each synchronizer clears as soon as its reset falls and
 holds its logic in reset until its second clock edge after the release, so a

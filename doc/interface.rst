@@ -618,9 +618,9 @@ Register-port reset
 clears the register port's handshake on both sides of the crossing. The
 pipeline, the registers and the counters keep running.
 
-``reg_ack`` is low during the reset and stays low after it until the next
-access is acknowledged. ``reg_rdata`` has no defined value after a
-register-port reset until a read is acknowledged.
+``reg_ack`` is low from the first ``clk_reg`` edge after ``rst_reg_n`` falls
+until the next access is acknowledged. ``reg_rdata`` has no defined value
+after a register-port reset until a read is acknowledged.
 
 The requester must hold ``reg_req`` low while ``rst_reg_n`` is low. It may
 raise ``reg_req`` at any ``clk_reg`` edge after ``rst_reg_n`` rises, and the
@@ -651,9 +651,12 @@ accepts either outcome only where the order is free.
    * - Counter read while it counts
      - The read returns the count in the core cycle in which the access is
        performed, before that cycle's increment, with all 32 bits from that
-       cycle. That cycle lies between the rise of ``reg_req`` and the rise of
-       ``reg_ack``, so whether an event near that window is included is free.
-       An exact count is read while the streams are idle.
+       cycle. For a read, a counter write and a STATUS clear alike, an error
+       or block start in a cycle before the edge at which ``reg_req`` rises is
+       included, one in a cycle after the edge at which ``reg_ack`` rises is
+       not, and between those edges the order is free. The cycle of an error
+       is the cycle of its column, or of the missing column for a gap inside a
+       strip. An exact count is read while the streams are idle.
    * - CTRL written while blocks are in flight
      - CTRL is sampled with each ``pred_start``, so a block in flight keeps the
        value that it started with. A block whose ``pred_start`` is sampled
@@ -668,10 +671,11 @@ accepts either outcome only where the order is free.
      - Its acknowledge completes with its read data, which the core reset
        never clears. A write's effect is undone by the reset.
    * - Access in flight when ``rst_reg_n`` falls
-     - It may or may not take effect, and ``reg_ack`` stays low. The requester
-       repeats it. A repeated read or CTRL write gives the same result as one,
-       and a repeated counter write or STATUS clear also acts on what was
-       counted or found in between.
+     - It may or may not take effect, and ``reg_ack`` is low from the first
+       ``clk_reg`` edge after ``rst_reg_n`` falls until the next access is
+       acknowledged. The requester repeats it. A repeated read or CTRL write
+       gives the same result as one, and a repeated counter write or STATUS
+       clear also acts on what was counted or found in between.
    * - Two columns offered in consecutive cycles
      - If the first is accepted, the second is an early column and is
        rejected (STATUS bit 5). If the first was rejected, dropped or

@@ -356,10 +356,12 @@ average less its base, 38 for a normal mask and 0 for an inverted one, and the
 store keeps the block's mask type to select the base. A chroma
 difference-weighted block reads entry ``[i][j]`` and adds the base. The store
 keeps its content until the next difference-weighted luma block overwrites it.
-A core reset clears it to zero with a normal mask type. The store serves
-chroma blocks of up to 32 x 32, the chroma of a 64 x 64 luma block. A chroma
-difference-weighted block 64 wide or high has no luma block in this unit, and
-its descriptor is bad (Block descriptor).
+A chroma block that reads outside the ``W/2`` x ``H/2`` area of that luma
+block gets weights there that are not defined. A core reset clears it to zero
+with a normal mask type. The store serves chroma blocks of up to 32 x 32, the
+chroma of a 64 x 64 luma block. A chroma difference-weighted block 64 wide or
+high has no luma block in this unit, and its descriptor is bad (Block
+descriptor).
 
 Inter-intra
 ~~~~~~~~~~~
@@ -816,7 +818,8 @@ running.
 An access in flight when ``rst_reg_n`` falls may or may not take effect,
 depending on whether the core had already performed it. The requester holds
 ``reg_req`` low during the reset, and repeats any access that was not
-acknowledged. ``reg_ack`` is low during and after the reset, so the requester's
+acknowledged. ``reg_ack`` is low from the first ``clk_reg`` edge after
+``rst_reg_n`` falls until the next access is acknowledged, so the requester's
 wait for ``reg_ack`` low before a new request is met at once.
 
 Protocol errors
@@ -851,7 +854,12 @@ every accepted column leaves at the fixed latency.
    * - 3
      - ``pred_start`` before the open block's last column
      - the open block ends, its unfinished subblock leaves with zero offsets,
-       and the new block starts with this column
+       and the new block starts with this column. A subblock is unfinished if
+       the new block starts before its eighth interior column. One with all
+       eight is solved, and a new block's first column that comes in the right
+       border's place is its right neighbour (Gradient stage). A
+       difference-weighted luma block that ends early leaves the mask store not
+       defined until the next difference-weighted luma block overwrites it.
    * - 4
      - bad descriptor (Block descriptor)
      - the block is processed as an unrefined average block
