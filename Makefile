@@ -3,16 +3,12 @@
 
 # BLOCK
 # make BLOCK=cpb8 builds the 8-lane grade. Each block has its settings in flow/blocks and its own build folder.
-# make BLOCK=cpb_eco or cpb8_eco builds revision 2 of a grade by the metal-only ECO on that grade's base, with
-# settings in eco/. make BLOCK=cpb_fast builds the 1.25 GHz grade of the 4-lane block from revision 2's RTL,
+# make BLOCK=cpb_eco or cpb8_eco builds revision 2 of a grade from revision 2's RTL, in the outline and with the
+# pins of that grade. make BLOCK=cpb_fast builds the 1.25 GHz grade of the 4-lane block from revision 2's RTL,
 # make BLOCK=cpb_compact the compact derivative of the 4-lane block, from revision 2's RTL in an outline of its own,
 # and make BLOCK=cpb_flopbuf the macro-less derivative, from revision 2's RTL with the delay buffer in flops.
 BLOCK ?= cpb
-ifneq ($(filter %_eco,$(BLOCK)),)
-BLOCK_SETTINGS := eco/$(BLOCK).mk
-else
 BLOCK_SETTINGS := flow/blocks/$(BLOCK).mk
-endif
 
 # GRADE SETTINGS
 # Settings that only the speed grade or a derivative gives. Left unset, each step keeps the released behaviour: the
@@ -52,8 +48,8 @@ $(REVISION2)/copy.sum: FORCE
 	    rm -rf $(@D)/rtl $(@D)/tb && cp -r rtl tb $(@D)/ && \
 	    patch -s -p1 -d $(@D) < eco/rtl.patch && patch -s -p1 -d $(@D) < eco/tb.patch && mv $@.$$$$ $@; fi
 
-# A block takes revision 2's RTL when it is a metal-only ECO on a base, or when its settings set FROM_REVISION2.
-REVISION2_RTL := $(or $(BASE_BLOCK),$(FROM_REVISION2))
+# A block takes revision 2's RTL when its settings set FROM_REVISION2.
+REVISION2_RTL := $(FROM_REVISION2)
 ifneq ($(REVISION2_RTL),)
 RTL := $(addprefix $(REVISION2)/,$(RTL))
 $(RTL): $(REVISION2)/copy.sum
@@ -110,29 +106,6 @@ $(NETLIST): $(STAMPS)/synth.sum
 	rm -f $(SYNTH_DIR)/run.json
 	$(SYNTHESIS) > $(SYNTH_DIR)/synthesis.log 2>&1
 
-ifdef BASE_BLOCK
-# METAL-ONLY ECO
-# Revision 2 starts from the base grade's final database as make builds it, and changes only metal. The patched
-# RTL is synthesized as well, for the equivalence check of the sign-off.
-BASE_BUILD := build/$(BASE_BLOCK)
-INPUTS_eco := $(BASE_BUILD)/stamps/eco.sum $(BLOCK_SETTINGS) eco/metal_eco.tcl $(ECO_TABLE) flow/setup.tcl
-$(STAMPS)/eco.sum: base
-
-.PHONY: base
-base:
-	@$(MAKE) --no-print-directory BLOCK=$(BASE_BLOCK) eco
-
-eco: $(FLOW_DIR)/eco.odb
-$(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
-	@mkdir -p $(FLOW_DIR)
-	cp $(BASE_BUILD)/flow/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
-	ECO_BASE=$(abspath $(BASE_BUILD)/flow/eco.odb) ECO_TABLE=$(abspath $(ECO_TABLE)) $(ROUTER) eco/metal_eco.tcl \
-	    > $(FLOW_DIR)/metal_eco.log 2>&1
-
-finish: $(NETLIST)
-LAYOUT_CHECK_INPUT := $(FLOW_DIR)/final.def
-export PLACE_DEF := $(abspath $(BASE_BUILD)/flow/place.def)
-else
 # LAYOUT
 floorplan: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum | $(NETLIST)
@@ -156,7 +129,6 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum | $(FLOW_DIR)/route.odb
 	$(ROUTER) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
 
 LAYOUT_CHECK_INPUT := $(FLOW_DIR)/place.odb
-endif
 
 # HAND-OFF VIEWS
 # Every view comes from the ECO database, which the sign-off judges. Each mode's SDC and each corner's Liberty view
@@ -211,11 +183,8 @@ check-views-fault: $(FLOW_DIR)/$(DESIGN).v $(FLOW_DIR)/$(DESIGN)_ss.lib $(FLOW_D
 	    $(FLOW_DIR)/$(DESIGN)_ss.lib $(FAULTS)/renamed/$(DESIGN)_ff.lib) || status=1; \
 	exit $$status
 
-# A revision made in metal keeps its base's abstract, and a speed grade takes the abstract of the grade whose place
-# it drops into (ABSTRACT_BLOCK): outline, pins and obstructions. The check fails on an abstract with one pin moved.
-ifdef BASE_BLOCK
-ABSTRACT_BLOCK := $(BASE_BLOCK)
-endif
+# Revision 2 of a grade, the speed grade and the macro-less derivative take the abstract of the grade whose place
+# they drop into (ABSTRACT_BLOCK): outline, pins and obstructions. The check fails on an abstract with one pin moved.
 ifdef ABSTRACT_BLOCK
 check-views: check-abstract
 check-views-fault: check-abstract-fault
@@ -329,7 +298,7 @@ LAYOUT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN).v) $(FLOW_DIR)/pla
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 
 project-checks:
-	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt hold-buffers spares $(if $(BASE_BLOCK),eco-wiring)
+	@$(MAKE) --no-print-directory -k scan-flush x-check fanout slvt hold-buffers spares
 
 # The kit models its RVT cells only. The LVT and SLVT cells get copies under their own names, without the
 # primitives that the RVT files define already, so the RVT files come first in the list whatever the paths.
@@ -383,21 +352,6 @@ spares:
 	@$(call check_line,spare-cell islands$(comma) ties$(comma) cover and control area in $(LAYOUT_DEF),$(CHECKS)/spares.txt,$(call layout_check_run,tests/check_spares.tcl,$(LAYOUT_DEF)))
 	@sed -n '/^islands:/p; /^used spare gates:/p' $(CHECKS)/spares.txt | sed 's/^/      /'
 
-# A revision made in metal differs from its base in the wiring and connections of the nets that the ECO rerouted
-# and of no other net.
-.PHONY: eco-wiring eco-wiring-fault
-eco-wiring:
-	@$(call check_line,only the rerouted nets differ from the base in $(LAYOUT_DEF),$(CHECKS)/wiring.txt,python3 \
-	    tests/compare_wiring.py $(BASE_BUILD)/flow/final.def $(LAYOUT_DEF) $(FLOW_DIR)/rerouted_nets.txt)
-	@sed -n '/^nets with changed wiring/p' $(CHECKS)/wiring.txt | sed 's/^/      /'
-
-eco-wiring-fault:
-	@mkdir -p $(FAULTS)
-	@grep -v '^eco_' $(FLOW_DIR)/rerouted_nets.txt | head -n 1 > $(FAULTS)/left_off.txt
-	@grep -v -x -f $(FAULTS)/left_off.txt $(FLOW_DIR)/rerouted_nets.txt > $(FAULTS)/rerouted_nets.txt
-	@$(call fault_line,a rerouted net left off the expected list,$(FAULTS)/wiring.txt,FAIL unexpected change on net,python3 \
-	    tests/compare_wiring.py $(BASE_BUILD)/flow/final.def $(LAYOUT_DEF) $(FAULTS)/rerouted_nets.txt)
-
 # FAULTS
 # Every check above must fail on a copy of its input with one fault in it, and fail for that fault: the report
 # must hold the check's own finding, so that a check that cannot run does not count.
@@ -438,7 +392,6 @@ check-faults: $(CELL_LIST)
 	$(call fault_line,floorplan faults ($(if $(FLOP_BUFFER),buffer slice 0 moved south,macro off the core edge)$(comma) signal wire on M8$(comma) pins out of their band$(comma) unequal chains$(comma) supply straps off M8 and M9),$(FAULTS)/floorplan.txt,$(FLOORPLAN_FINDINGS),$(call layout_check_run,tests/check_floorplan.tcl,$(FAULTS)/floorplan.def)) || status=1; \
 	$(call fault_line,spare faults (the centre island and those near a control register moved onto another$(comma) a gate made SLVT$(comma) an input off its tie),$(FAULTS)/spares.txt,$(SPARES_FINDINGS),$(call layout_check_run,tests/check_spares.tcl,$(FAULTS)/spares.def)) || status=1; \
 	$(call fault_line,utilization bounds of 0 to 1% after placement and at the end,$(FAULTS)/utilization.txt,$(UTILIZATION_FINDINGS),test -f $(LAYOUT_DEF) && UTILIZATION_PLACED="0 1" UTILIZATION_FINAL="0 1" CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit tests/check_floorplan.tcl) || status=1; \
-	$(if $(BASE_BLOCK),$(MAKE) --no-print-directory eco-wiring-fault || status=1;) \
 	$(if $(FLOP_BUFFER),$(MAKE) --no-print-directory slice-fault || status=1;) \
 	exit $$status
 

@@ -463,11 +463,12 @@ reason. The four stand last in the table, marked with the release.
      - A denser grid of richer islands over the block control, the register
        port and the registers, with at least 15 two- and three-input gates
        and a few four-input gates within 10 um of every register of that
-       logic. The specification sizes the change against each grade's base
-       netlist before the islands are fixed, and derives the rerouted-net
-       goal from that gate list (Spare cells, Revision 2).
-     - the spare-cell check on each base layout, and the frozen, rtl, equiv
-       and timing checks of ``cpb_eco`` and ``cpb8_eco``
+       logic. The change was sized against each grade's base netlist before
+       the islands were fixed, and the rerouted-net goal derived from that
+       gate list. Revision 2 now adds a flop and is laid out anew (Revision
+       2), so the sizing stands only for the metal-only ECO of releases 1.3
+       to 1.6.
+     - the spare-cell check on each base layout
    * - E2
      - The bench checks that ERROR_COUNT wraps. On the patched RTL it holds
        at the maximum, so the bench fails for a correct ECO.

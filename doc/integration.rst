@@ -312,8 +312,9 @@ be released in either order.
   reset at edge ``E3 + 42`` at the earliest.
 - ``out_valid`` and ``out_start`` are low from the first ``clk_core`` edge
   after ``rst_core_n`` falls, and columns in flight are lost.
-- A register access pending during a core reset waits, and it is performed no
-  earlier than ``E3``.
+- A register access that the core has not performed by the first
+  ``clk_core`` edge after ``rst_core_n`` falls waits, and it is performed no
+  earlier than ``E4``.
 - ``rst_reg_n`` is asserted and released asynchronously. The requester holds
   ``reg_req`` low while it is low, and may raise it at any ``clk_reg`` edge
   after the release. ``reg_ack`` is low from the first ``clk_reg`` edge after
@@ -522,30 +523,28 @@ on the buffer macro's typical-only model, and they are estimates.
 Revision 2
 ----------
 
-Revision 2 of both macros is made by a metal-only ECO on the base layouts of
-release 1.3, which hold islands of spare gates. The macro names stay ``cpb``
-and ``cpb8``, and a library holds one revision of each. Software tells the
-revisions apart by bits 7:0 of the ID register, which read 0x01 in revision 1
-and 0x02 in revision 2. In revision 2, ERROR_COUNT holds at 0xFFFFFFFF
-instead of wrapping to zero. The interface description (Revisions) gives both
-behaviours.
+Revision 2 of both macros is laid out from revision 2's RTL with the settings,
+outline and pin plan of its grade. The macro names stay ``cpb`` and ``cpb8``,
+and a library holds one revision of each. Software tells the revisions apart by
+bits 7:0 of the ID register, which read 0x01 in revision 1 and 0x02 in
+revision 2. In revision 2, ERROR_COUNT holds at 0xFFFFFFFF instead of wrapping
+to zero, and the registers take the core reset one ``clk_core`` edge after the
+pipeline, so that a register access that meets a core reset is performed
+exactly once. The interface description (Revisions) gives both behaviours.
 
-For the top, revision 2 is revision 1 with two registers changed.
+For the top, revision 2 is a layout of its own behind the same abstract.
 
 - The outline, the pins and their order, the obstructions and the supply pins
-  are those of the base, and the abstract of each revision equals its base's
-  (``make check-views`` compares them). A top placed and routed against the
-  base's abstract needs no change.
-- The port budgets, clocks, modes, resets and scan chains do not change, and
-  every cell keeps its place, so the clock insertion delays and the port
-  registers' arrivals are those of the base.
-- The timing views, SPEF and netlist of revision 2 differ from the base's in
-  the few nets of the change. The top takes the views of the revision that it
-  instances.
+  are those of revision 1, and the abstract of each revision equals revision
+  1's (``make check-views`` compares them). A top placed and routed against
+  revision 1's abstract needs no change.
+- The port budgets, clocks, modes and resets do not change. The cells, the
+  clock tree and the scan chains are revision 2's own, so its insertion
+  delays, timing views, SPEF and netlist are its own, and the top takes the
+  views of the revision that it instances.
 
-The views of revision 2 come from the ECO database into
-``build/cpb_eco/flow`` and ``build/cpb8_eco/flow``, under the same file names
-as the base's.
+The views of revision 2 come from its layouts in ``build/cpb_eco/flow`` and
+``build/cpb8_eco/flow``, under the same file names as revision 1's.
 
 From release 1.3 the abstract blocks M1 to M6 over the whole outline, where
 release 1.2 followed the block's wires shape by shape. From release 1.4 it also

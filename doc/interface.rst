@@ -545,8 +545,9 @@ Revisions
 ~~~~~~~~~
 
 Revision 2 of both hard macros differs from revision 1 in two registers and
-nowhere else. Pins, outline, timing budgets and every other register are the
-same.
+in how the registers take a core reset, and nowhere else. Pins, outline,
+timing budgets and every other register are the same. The sections above
+describe revision 2.
 
 .. list-table::
    :header-rows: 1
@@ -560,6 +561,14 @@ same.
    * - ERROR_COUNT
      - wraps from 0xFFFFFFFF to zero on the next error cycle
      - stays at 0xFFFFFFFF on every later error cycle
+   * - every register, at a core reset
+     - takes the reset at the same edge as the pipeline. A register access
+       pending when ``rst_core_n`` falls is performed no earlier than ``E3``.
+       An assertion inside the setup and hold window of the edge that
+       performs an access can acknowledge it with part of its read data, or
+       perform it again after the release.
+     - takes the reset one ``clk_core`` edge after the pipeline (Core reset),
+       and every access is performed once
 
 In revision 2, ERROR_COUNT at 0xFFFFFFFF stays there until it is written or
 the core is reset, so a long run of errors never reads as a few. A write in
@@ -596,11 +605,14 @@ and its first interior column comes two cycles later, so the first output
 column after a core reset is sampled at ``E3 + 42`` at the earliest
 (``E3 + 32`` in the faster grade).
 
-A register access that is pending during a core reset waits. It is performed
-no earlier than ``E3``, and then acknowledged as usual. An access that the core
-performed before the reset completes its handshake with its read data, because
-a core reset never clears them. The effect of a write performed before the
-reset is undone by the reset.
+The registers take the core reset one ``clk_core`` edge after the pipeline.
+A register access that the core performs at or before the first ``clk_core``
+edge after ``rst_core_n`` falls is performed before the reset. It completes its
+handshake with its read data, because a core reset never clears them, and the
+reset undoes the effect of a write. A later access waits. It is performed no
+earlier than ``E4``, and then acknowledged as usual. Where ``rst_core_n``
+falls inside the setup and hold window of a ``clk_core`` edge, whether that
+edge counts as the first after the fall is free.
 
 Resets in test
 ~~~~~~~~~~~~~~
@@ -663,11 +675,12 @@ accepts either outcome only where the order is free.
        before ``reg_req`` rises uses the old value, and one sampled after
        ``reg_ack`` rises uses the new one. Between those edges the order is
        free.
-   * - Register access pending when ``rst_core_n`` falls, or made during the
-       core reset
-     - It waits, is performed no earlier than ``E3``, and is acknowledged. A
-       read returns the register as it stands after the reset.
-   * - Access already performed when ``rst_core_n`` falls
+   * - Register access not performed by the first ``clk_core`` edge after
+       ``rst_core_n`` falls, or made during the core reset
+     - It waits, is performed no earlier than ``E4``, and is acknowledged
+       once. A read returns the register as it stands after the reset.
+   * - Access performed at or before the first ``clk_core`` edge after
+       ``rst_core_n`` falls
      - Its acknowledge completes with its read data, which the core reset
        never clears. A write's effect is undone by the reset.
    * - Access in flight when ``rst_reg_n`` falls

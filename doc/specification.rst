@@ -802,10 +802,20 @@ port is timed against the clock (recovery and removal at the synchronizer). If
 be accepted is the one sampled at edge ``E3``. Columns before the first
 ``pred_start`` after the release are dropped without counting an error.
 
-A register access that is pending during a core reset waits, and is performed
-and acknowledged after the core leaves reset. The register port's handshake
-and read data in the core domain are not cleared by a core reset, so an
-acknowledge that is already on its way keeps its read data.
+The registers and the register port take the core reset from one more
+``clk_core`` flop behind the synchronizer, so they see it one edge after the
+pipeline and only at a clock edge. The synchronizer's output rises as soon as
+``rst_core_n`` falls, so it reaches that flop's input at any time. The flop
+may go metastable, and it then has the rest of the cycle, less the path to
+the registers and the port, to settle before they sample it. Every other flop
+that the synchronizer's output reaches is one that the core reset clears.
+
+A register access that the core performs at or before the first ``clk_core``
+edge after ``rst_core_n`` falls reads the registers as they stood before the
+reset, and the reset then undoes a write. A later access waits, and is
+performed and acknowledged no earlier than ``E4``. The register port's
+handshake and read data in the core domain are not cleared by a core reset,
+so an acknowledge that is already on its way keeps its read data.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -1155,124 +1165,29 @@ needs a whole control island within 10 um.
 Revision 2
 ----------
 
-Revision 2 of both hard macros changes two registers, and both grades take the
-same change, since they share the RTL.
+Revision 2 of both hard macros changes the registers and the register port,
+and both grades take the same change, since they share the RTL.
 
 - ERROR_COUNT holds at 0xFFFFFFFF instead of wrapping to zero, so that a long
   run of errors never reads as a few. A write still loads any value, and
   counting resumes from it.
 - The identifier reads 0x43504202. Its low byte is the revision.
+- The registers and the register port take the core reset from a flop of
+  their own, one ``clk_core`` edge after the pipeline (Core reset). In
+  revision 1 they take the synchronizer's output, which rises as soon as
+  ``rst_core_n`` falls. An assertion inside the setup and hold window of the
+  edge that performs an access can then leave the port's handshake and
+  read-data flops with different outcomes: an acknowledge with part of the
+  read data, or an access performed again after the release.
+- The per-lane copies of the subblock offsets are cleared by the core reset,
+  since its assertion reaches their load enable.
 
 The RTL and the testbench of revision 1 are frozen. The change is a patch in
-``eco/`` to the registers' RTL and one to the bench, which make applies to a
-copy in the build folder. The patched copy is synthesized again, and that
-netlist is the reference of the equivalence check. The layout of revision 2
-is a metal-only ECO on the base layout of each grade, which holds the spare
-cells above. Every base cell keeps its master, place and orientation, and the
-change moves spare gates' inputs from their tie nets to design nets, puts
-their outputs on new nets, and moves a few base pins onto those nets.
-
-Gates of the change
-~~~~~~~~~~~~~~~~~~~
-
-The change was sized against each grade's base netlist, by tracing the
-counter's next-state logic and the read multiplexer of bits 0 and 1 of
-``read_hold`` in the register port. Flops have only an inverted output, so a
-flop's output net holds the complement of its bit.
-
-In both grades the counter's flops load a new value whenever an error event,
-a write of the counter or the reset is present, and the incrementer forms the
-count plus one whatever the enable. The step is gated in the net that carries
-"no error event" into the load enable. That net becomes "no error event, or
-the count all ones", so that an error at the maximum leaves the count as it
-is, while a write and the reset still go through. No net holds the all-ones
-test of the count alone. The incrementer's carry chain holds ``count[30:0]``
-all ones at its end, but that net arrives at 887 ps of the 889 ps period, and
-a test built on it missed setup by 151 ps. The test is therefore a tree of
-its own, from the chain's early end (low when ``count[12:0]`` are all ones,
-ahead of the chain's slow part) and the outputs of the flops of
-``count[31:13]``.
-
-The identifier's bit 0 loses the address-zero term of its read multiplexer,
-whose pin moves to a spare tie-low net. Bit 1 gains the term: ``read_hold[1]``
-takes a new input that is one on a read of address zero outside reset, and
-otherwise the old input. In ``cpb8`` no net holds the address-zero decode, so
-one more gate forms it.
-
-.. list-table:: Gates of the change
-   :header-rows: 1
-
-   * - Function
-     - ``cpb``
-     - ``cpb8``
-   * - all-ones test, first level
-     - 3 NOR4, 3 NOR3
-     - 3 NOR4, 3 NOR3
-   * - all-ones test, second level
-     - 2 NAND3
-     - 2 NAND3
-   * - "no error event, or all ones"
-     - INV, OAI21
-     - INV, OAI21
-   * - identifier bit 1
-     - NAND3, NAND2
-     - NOR2, NAND4, NAND2
-   * - identifier bit 0
-     - one pin to a tie-low net
-     - one pin to a tie-low net
-   * - spare gates in all
-     - 12
-     - 13
-
-The islands over the register port and the registers supply them. In each
-grade the gates come from four control islands near those registers. A gate
-takes the nearest free spare of its kind to its loads, which
-lies within 0.3 to 14.5 um of them. The connection table of each grade names
-every net by the name synthesis gave it, or by a register's pin, so the table
-holds for any layout that make builds from the frozen files.
-
-Rerouted nets
-~~~~~~~~~~~~~
-
-A net is routed again when a pin joins or leaves it. The change touches the
-new gates' output nets, the design nets that the gates read or that lose a
-pin, and the islands' tie nets that the used gates' inputs leave or that the
-moved pin of bit 0 joins. This count is the goal of the ECO's sign-off, and
-every other net keeps its wires.
-
-.. list-table:: Rerouted nets
-   :header-rows: 1
-
-   * - Nets
-     - ``cpb``
-     - ``cpb8``
-   * - new gate outputs
-     - 12
-     - 13
-   * - flop outputs of ``count[31:13]``
-     - 19
-     - 19
-   * - other design nets read, or losing a pin
-     - 7
-     - 9
-   * - tie nets of the used islands
-     - 10
-     - 9
-   * - rerouted nets in all
-     - 48
-     - 50
-
-The router also moves a neighbour's wire where it needs room, so the ECO script
-copies every wire near the touched nets before it routes them, puts back any
-neighbour that the router moved where the old wire stays clean, and fails if a
-neighbour moved beyond that area or a violation remains. The project's wiring
-check then compares the ECO's final DEF with the base's, net by net, and
-passes only if the nets that differ are exactly those listed.
-
-The change needs no timing repair. The worst setup path through a new
-gate has about 99 ps of slack at SS in ``cpb`` and 106 ps in ``cpb8``, and the
-worst hold path about 62 ps at FF, so the worst slacks of both grades are
-those of the base.
+``eco/`` to the RTL and one to the bench, which make applies to a copy in the
+build folder. The change adds a flop, and the spare islands hold none (Spare
+cells), so revision 2 of each grade is laid out from the patched copy with
+the grade's settings, outline and pin plan, and its abstract equals the
+base's.
 
 Speed grade
 -----------

@@ -126,34 +126,6 @@ names = [
 ]
 reason = "bits 47:25 of the block descriptor are reserved and ignored, as the specification's descriptor table states"
 
-# REVISION 2
-# The metal-only ECO starts from the base's final layout as make builds it. Cells, their places, the pins, the
-# outline and the clock tree stay, and only the nets that the change touches are routed again.
-[frozen]
-start = "build/cpb8/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The specification derives the count from the gates that the change takes (Revision 2, Rerouted nets).
-[[goal]]
-figure = "nets_rerouted"
-max = 50
-
 # OUTLINE
 # Fixed at the first synthesis of cpb8, as the specification derives it.
 [[goal]]

@@ -61,8 +61,7 @@ proc utilization {block} {
 }
 
 # The starting figure is the placed layout's, read into a database of its own when a later layout is checked.
-# A revision made in metal keeps its base's placement, which PLACE_DEF names.
-set place_def [expr {[info exists ::env(PLACE_DEF)] ? $::env(PLACE_DEF) : "$::env(FLOW_OUT)/place.def"}]
+set place_def "$::env(FLOW_OUT)/place.def"
 if {[file normalize $def_file] eq [file normalize $place_def]} {
     set start [utilization $block]
 } else {

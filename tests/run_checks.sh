@@ -1,8 +1,10 @@
 #!/bin/bash
 # Runs the project's checks, one line each, and ends with the pass and fail counts. The checks before -- run first,
 # one after another. Each block named after -- then runs its own checks beside the other blocks: function beside
-# the flow, and the flow's checks in order. A revision 2 block (NAME_eco) runs function alone, on the patched copy;
-# the speed grade cpb_fast and the derivatives cpb_compact and cpb_flopbuf run everything, on the patched copy.
+# the flow, and the flow's checks in order. A revision 2 block (NAME_eco) runs function alone, on the patched copy,
+# to keep CI within its time: its layout is that of its grade's flow on the patched copy, whose checks run in the
+# sign-off. The speed grade cpb_fast and the derivatives cpb_compact and cpb_flopbuf run everything, on the
+# patched copy.
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
