@@ -77,8 +77,13 @@ proc clock_port {net} {
 }
 
 # A synchronizer's first stage loads from a port or from a flop of the other clock, at most through buffers
-# and inverters.
+# and inverters. The first stage of a data synchronizer's wrapper loads through its synchronous reset gate as
+# well, so it is known by name; the reset synchronizers load a constant.
 proc first_stage {inst domain} {
+    set name [$inst getName]
+    if {[string match {*_sync.first*} $name] && ![string match {*reset_sync.*} $name]} {
+        return 1
+    }
     set net [[$inst findITerm D] getNet]
     while {1} {
         if {[llength [$net getBTerms]]} {
