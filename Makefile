@@ -15,11 +15,11 @@ BLOCK_SETTINGS := flow/blocks/$(BLOCK).mk
 # constraints' period of 889 ps, synthesis at medium effort, the read clock gates one level above the leaf buffers, an
 # LVT tree, placement at a target density of 0.62, the floorplan check's released utilization bounds, Liberty
 # libraries named after the design, and the buffer macros behind their wrapper with their placement, halos, power grid
-# and clock reports, with no placement region. Each is cleared before the block's settings are read, so that one taken
+# and clock reports, with no placement region for the slices or the control logic. Each is cleared before the block's settings are read, so that one taken
 # from the environment, or from the make of another block that calls this one, never reaches a block that does not set
 # it; only those that the block sets are passed to the steps.
 GRADE_SETTINGS := CORE_PERIOD SYNTH_EFFORT VIEW_LIBRARY UTILIZATION_PLACED UTILIZATION_FINAL \
-    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR PLACE_DENSITY FLOP_BUFFER SLICE_REGION
+    MACRO_READ_CLOCK_LEVELS CTS_BUFFER_FLAVOUR PLACE_DENSITY FLOP_BUFFER SLICE_REGION CONTROL_REGION
 $(foreach setting,$(GRADE_SETTINGS),$(eval $(setting) :=))
 include $(BLOCK_SETTINGS)
 $(foreach setting,$(GRADE_SETTINGS),$(if $($(setting)),$(eval export $(setting)),$(eval unexport $(setting))))

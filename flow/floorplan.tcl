@@ -209,6 +209,25 @@ if {[info exists ::env(FLOP_BUFFER)] && [info exists ::env(SLICE_REGION)]} {
     }
 }
 
+# CONTROL REGION
+# Where CONTROL_REGION is set, the flops of the block control, the register port, the registers and the reset
+# synchronizers stay in the spare cells' control area, whose islands hold the gates that a later change of the
+# control logic takes. Otherwise the placer may pull a register that feeds the lanes out of the islands' reach.
+if {[info exists ::env(CONTROL_REGION)]} {
+    lassign $::env(SPARE_CONTROL_AREA) area_x0 area_y0 area_x1 area_y1
+    set region [odb::dbRegion_create $block control_area]
+    odb::dbBox_create $region {*}[lmap value [list $area_x0 $area_y0 $area_x1 $area_y1] {expr {round($value * $dbu)}}]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^(?:u_cpb\.)?(registers|register_port|block_control|port_reset_sync|core_reset_sync)\.} $name]} continue
+        $region addInst $inst
+        incr members
+    }
+    puts [format "floorplan: region control_area, x %.3f to %.3f um, %d flops" $area_x0 $area_x1 $members]
+}
+
 # TAPS
 # Rows stop 2 um short of a macro's pin side and 1 row short of its other sides.
 tapcell -distance 25 \

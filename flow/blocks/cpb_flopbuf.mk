@@ -24,6 +24,11 @@ PIN_PLAN_BLOCK := cpb
 # 0.62 at which the released grades are placed.
 PLACE_DENSITY := 0.63
 
+# The control logic's flops stay in the spare cells' control area. Without the region, the first layout of the
+# revision 2 change placed block_control.col_first at x 61.8 um, with 8 two- and three-input spare gates and no
+# four-input one within 10 um.
+CONTROL_REGION := yes
+
 # FLOORPLAN CHECK
 # Utilization bounds in percent after placement and in the final layout.
 UTILIZATION_PLACED := 59 65
