@@ -24,10 +24,11 @@ gives what differs for it. The behaviour at the pins is fixed in the interface
 description and the arithmetic in the specification.
 
 Every layout figure here is that of revision 2 (Revision 2), from
-|run-signoff| and the hand-off views that it built, for ``cpb`` and for
-``cpb8``, and that of ``cpb_fast`` from the same run. The layouts of revision 2
-are those of release 1.3, byte for byte. The figures of ``cpb_compact`` are those
-of |run-signoff-compact|, and those of ``cpb_flopbuf`` of |run-signoff-flopbuf|.
+|run-signoff| and the hand-off views of the layouts that they judged, for
+``cpb``, ``cpb8`` and ``cpb_fast``. The figures of ``cpb_compact`` are those of
+|run-signoff-compact|, and those of ``cpb_flopbuf`` of |run-signoff-flopbuf|.
+The layouts of revision 2 were laid out anew from revision 2's RTL in release
+1.7, and the layouts of revision 1 are those of release 1.6, byte for byte.
 Such figures appear as named slots, and all of them are listed together at the
 end of these notes. Rules and budgets hold whatever the run
 gives.
@@ -749,7 +750,7 @@ y = 0 and the north edge, each 0.084 um deep into the outline.
      - 18,347 um2
      - |cmp-die-area|
    * - utilization after placement, at the end
-     - 56.9%, |eco-utilization|
+     - 56.6%, |eco-utilization|
      - |cmp-utilization-placed|, |cmp-utilization|
    * - worst setup slack at SS, hold slack at FF
      - |eco-setup|, |eco-hold|
@@ -834,7 +835,7 @@ lie in ``build/cpb_flopbuf/flow`` under the file names of ``cpb``.
      - |eco-synth-cells|
      - |fb-synth-cells|
    * - utilization after placement, at the end
-     - 56.9%, |eco-utilization|
+     - 56.6%, |eco-utilization|
      - |fb-utilization-placed|, |fb-utilization|
    * - worst setup slack at SS, hold slack at FF
      - |eco-setup|, |eco-hold|
@@ -962,17 +963,17 @@ Figures of the sign-off run
 The figures above are these, read from the sign-off report and the hand-off
 views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 
-.. |run-signoff| replace:: run 39 of the run records, the release run of release 1.4 (tag v1.4)
+.. |run-signoff| replace:: runs 48 and 49 of the run records, the sign-offs of revision 2 with ``--record`` (run 49 for ``cpb_fast``)
 .. |fig-die-width| replace:: 154.440 um
 .. |fig-die-height| replace:: 118.800 um
 .. |fig-m7-free-count| replace:: 805
 .. |fig-m7-free-pitch| replace:: 0.192 um
 .. |fig-m7-free-offset| replace:: 0.016 um
-.. |fig-port-skew| replace:: 7.4 ps
-.. |fig-ss-insertion-core| replace:: 216 to 251 ps
-.. |fig-ff-insertion-core| replace:: 130 to 151 ps
-.. |fig-ss-insertion-reg| replace:: 281 to 288 ps
-.. |fig-ff-insertion-reg| replace:: 166 to 170 ps
+.. |fig-port-skew| replace:: 4.8 ps
+.. |fig-ss-insertion-core| replace:: 217 to 246 ps
+.. |fig-ff-insertion-core| replace:: 131 to 150 ps
+.. |fig-ss-insertion-reg| replace:: 280 to 286 ps
+.. |fig-ff-insertion-reg| replace:: 166 to 168 ps
 .. |fig-m9-width| replace:: 1.6 um
 .. |fig-m9-pitch| replace:: 12.0 um
 .. |fig-m9-vss-x| replace:: 3.08 um
@@ -982,93 +983,93 @@ views of each run. The insertion delays are the rising arcs at a 40 ps slew.
 .. |fig-ir-vss| replace:: 1.35% (9.4 mV)
 .. |fig-ir-top-vdd| replace:: 1.51% (10.6 mV)
 .. |fig-ir-top-vss| replace:: 1.65% (11.6 mV)
-.. |fig-power| replace:: 40.1 mW
+.. |fig-power| replace:: 39.4 mW
 .. |fig-power-macros| replace:: 20.0 mW
 .. |fig-block-cycles| replace:: 1,056
-.. |fig-chain-lengths| replace:: 1,703 for chains 0 to 6 and 1,699 for chain 7
+.. |fig-chain-lengths| replace:: 1,703 for chains 0 to 6 and 1,700 for chain 7
 .. |fig8-die-width| replace:: 171.990 um
 .. |fig8-die-height| replace:: 132.300 um
 .. |fig8-m7-free-count| replace:: 896
 .. |fig8-m7-free-offset| replace:: 0.016 um
-.. |fig8-port-skew| replace:: 6.9 ps
-.. |fig8-ss-insertion-core| replace:: 240 to 284 ps
-.. |fig8-ff-insertion-core| replace:: 142 to 169 ps
-.. |fig8-ss-insertion-reg| replace:: 305 to 312 ps
-.. |fig8-ff-insertion-reg| replace:: 180 to 184 ps
+.. |fig8-port-skew| replace:: 6.2 ps
+.. |fig8-ss-insertion-core| replace:: 238 to 278 ps
+.. |fig8-ff-insertion-core| replace:: 143 to 164 ps
+.. |fig8-ss-insertion-reg| replace:: 306 to 312 ps
+.. |fig8-ff-insertion-reg| replace:: 181 to 184 ps
 .. |fig8-ir-vdd| replace:: 2.24% (15.7 mV)
-.. |fig8-ir-vss| replace:: 2.22% (15.5 mV)
+.. |fig8-ir-vss| replace:: 2.21% (15.5 mV)
 .. |fig8-ir-top-vdd| replace:: 0.76% (5.3 mV)
-.. |fig8-ir-top-vss| replace:: 0.78% (5.5 mV)
-.. |fig8-power| replace:: 59.7 mW
+.. |fig8-ir-top-vss| replace:: 0.79% (5.5 mV)
+.. |fig8-power| replace:: 59.2 mW
 .. |fig8-power-macros| replace:: 30.7 mW
 .. |fig8-block-cycles| replace:: 528
-.. |fig8-chain-lengths| replace:: 1,958 for chains 0 to 6 and 1,956 for chain 7
-.. |fast-port-skew| replace:: 6.7 ps
-.. |fast-ss-insertion-core| replace:: 186 to 255 ps
-.. |fast-ff-insertion-core| replace:: 111 to 153 ps
+.. |fig8-chain-lengths| replace:: 1,958 for chains 0 to 6 and 1,957 for chain 7
+.. |fast-port-skew| replace:: 8.7 ps
+.. |fast-ss-insertion-core| replace:: 192 to 253 ps
+.. |fast-ff-insertion-core| replace:: 112 to 153 ps
 .. |fast-ss-insertion-reg| replace:: 281 to 287 ps
 .. |fast-ff-insertion-reg| replace:: 166 to 169 ps
-.. |fast-min-period| replace:: 786.4 ps
-.. |fast-ir-vdd| replace:: 1.58% (11.1 mV)
+.. |fast-min-period| replace:: 782.2 ps
+.. |fast-ir-vdd| replace:: 1.58% (11.0 mV)
 .. |fast-ir-vss| replace:: 1.43% (10.0 mV)
-.. |fast-ir-top-vdd| replace:: 1.42% (9.9 mV)
+.. |fast-ir-top-vdd| replace:: 1.42% (10.0 mV)
 .. |fast-ir-top-vss| replace:: 1.57% (11.0 mV)
-.. |fast-power| replace:: 43.3 mW
+.. |fast-power| replace:: 44.1 mW
 .. |fast-power-macros| replace:: 21.3 mW
-.. |fast-setup| replace:: +18.3 ps
-.. |fast-hold| replace:: +8.5 ps
-.. |fast-synth-cells| replace:: 49,402
-.. |fast-slvt| replace:: 14.0%
-.. |fast-hold-buffers| replace:: 1,068
-.. |fast-utilization| replace:: 58.4%
-.. |eco-setup| replace:: +25.7 ps
-.. |eco-hold| replace:: +5.8 ps
-.. |eco-min-period| replace:: 867.5 ps
-.. |eco-power| replace:: 40.1 mW
-.. |eco-synth-cells| replace:: 47,924
-.. |eco-slvt| replace:: 8.2%
-.. |eco-hold-buffers| replace:: 748
-.. |eco-utilization| replace:: 57.9%
+.. |fast-setup| replace:: +24.5 ps
+.. |fast-hold| replace:: +9.9 ps
+.. |fast-synth-cells| replace:: 49,423
+.. |fast-slvt| replace:: 13.7%
+.. |fast-hold-buffers| replace:: 1,032
+.. |fast-utilization| replace:: 58.5%
+.. |eco-setup| replace:: +16.8 ps
+.. |eco-hold| replace:: +10.3 ps
+.. |eco-min-period| replace:: 877.6 ps
+.. |eco-power| replace:: 39.4 mW
+.. |eco-synth-cells| replace:: 48,070
+.. |eco-slvt| replace:: 8.3%
+.. |eco-hold-buffers| replace:: 1,150
+.. |eco-utilization| replace:: 57.7%
 
-.. |run-signoff-compact| replace:: run 41 of the run records, the sign-off of ``cpb_compact`` with ``--record``
+.. |run-signoff-compact| replace:: run 48 of the run records, the sign-off of ``cpb_compact`` with ``--record``
 .. |cmp-die-width| replace:: 142.182 um
 .. |cmp-die-height| replace:: 109.350 um
 .. |cmp-die-area| replace:: 15,548 um2
 .. |cmp-m7-free-count| replace:: 741
 .. |cmp-m7-free-offset| replace:: 0.016 um
-.. |cmp-port-skew| replace:: 5.0 ps
-.. |cmp-ss-insertion-core| replace:: 218 to 256 ps
-.. |cmp-ff-insertion-core| replace:: 131 to 152 ps
-.. |cmp-ss-insertion-reg| replace:: 282 to 288 ps
-.. |cmp-ff-insertion-reg| replace:: 167 to 170 ps
-.. |cmp-min-period| replace:: 868.7 ps
+.. |cmp-port-skew| replace:: 7.9 ps
+.. |cmp-ss-insertion-core| replace:: 211 to 244 ps
+.. |cmp-ff-insertion-core| replace:: 126 to 143 ps
+.. |cmp-ss-insertion-reg| replace:: 258 to 264 ps
+.. |cmp-ff-insertion-reg| replace:: 153 to 156 ps
+.. |cmp-min-period| replace:: 873.7 ps
 .. |cmp-ir-vdd| replace:: 1.47% (10.3 mV)
 .. |cmp-ir-vss| replace:: 1.43% (10.0 mV)
-.. |cmp-power| replace:: 40.2 mW
-.. |cmp-setup| replace:: +28.4 ps
-.. |cmp-hold| replace:: +10.3 ps
-.. |cmp-slvt| replace:: 10.4%
-.. |cmp-hold-buffers| replace:: 1,382
-.. |cmp-utilization-placed| replace:: 66.8%
-.. |cmp-utilization| replace:: 68.3%
+.. |cmp-power| replace:: 39.4 mW
+.. |cmp-setup| replace:: +23.0 ps
+.. |cmp-hold| replace:: +9.9 ps
+.. |cmp-slvt| replace:: 8.9%
+.. |cmp-hold-buffers| replace:: 1,125
+.. |cmp-utilization-placed| replace:: 66.9%
+.. |cmp-utilization| replace:: 68.0%
 
-.. |run-signoff-flopbuf| replace:: run 44 of the run records, the sign-off of ``cpb_flopbuf`` with ``--record``
-.. |fb-chain-lengths| replace:: 2,247 for chains 0 to 6 and 2,241 for chain 7
-.. |fb-port-skew| replace:: 3.6 ps
-.. |fb-ss-insertion-core| replace:: 207 to 235 ps
-.. |fb-ff-insertion-core| replace:: 122 to 143 ps
-.. |fb-ss-insertion-reg| replace:: 258 to 264 ps
-.. |fb-ff-insertion-reg| replace:: 153 to 156 ps
-.. |fb-min-period| replace:: 870.2 ps
-.. |fb-ir-vdd| replace:: 0.33% (2.29 mV)
-.. |fb-ir-vss| replace:: 0.29% (2.03 mV)
-.. |fb-ir-top-vdd| replace:: 2.67% (18.7 mV)
-.. |fb-ir-top-vss| replace:: 2.71% (19.0 mV)
-.. |fb-power| replace:: 21.7 mW
-.. |fb-setup| replace:: +24.6 ps
-.. |fb-hold| replace:: +10.3 ps
-.. |fb-synth-cells| replace:: 55,057
-.. |fb-slvt| replace:: 5.4%
-.. |fb-hold-buffers| replace:: 1,046
-.. |fb-utilization-placed| replace:: 62.5%
-.. |fb-utilization| replace:: 63.9%
+.. |run-signoff-flopbuf| replace:: run 50 of the run records, the sign-off of ``cpb_flopbuf`` with ``--record``
+.. |fb-chain-lengths| replace:: 2,247 for chains 0 to 6 and 2,242 for chain 7
+.. |fb-port-skew| replace:: 6.1 ps
+.. |fb-ss-insertion-core| replace:: 210 to 236 ps
+.. |fb-ff-insertion-core| replace:: 126 to 144 ps
+.. |fb-ss-insertion-reg| replace:: 260 to 266 ps
+.. |fb-ff-insertion-reg| replace:: 155 to 158 ps
+.. |fb-min-period| replace:: 870.5 ps
+.. |fb-ir-vdd| replace:: 0.39% (2.71 mV)
+.. |fb-ir-vss| replace:: 0.32% (2.21 mV)
+.. |fb-ir-top-vdd| replace:: 2.61% (18.3 mV)
+.. |fb-ir-top-vss| replace:: 2.68% (18.8 mV)
+.. |fb-power| replace:: 21.5 mW
+.. |fb-setup| replace:: +24.9 ps
+.. |fb-hold| replace:: +11.0 ps
+.. |fb-synth-cells| replace:: 54,967
+.. |fb-slvt| replace:: 9.4%
+.. |fb-hold-buffers| replace:: 1,129
+.. |fb-utilization-placed| replace:: 62.4%
+.. |fb-utilization| replace:: 63.4%

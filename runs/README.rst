@@ -5,7 +5,8 @@ Runs 1 to 10 built the 8-lane block, the faster grade, as the only level. Its la
 and the rows stay as its history. Runs 11 to 22 build the 4-lane block ``cpb``, and from run 23 the 8-lane grade
 is laid out again as a block of its own, ``cpb8``, in release 1.2. Runs 25 to 33 put spare cells into both bases
 and make revision 2 of each grade by a metal-only ECO, in release 1.3. Runs 34 to 39 close the 1.25 GHz grade
-``cpb_fast`` and release it with the others, in release 1.4.
+``cpb_fast`` and release it with the others, in release 1.4. Runs 48 to 50 lay out revision 2 of every configuration anew, in
+release 1.7.
 
 Each row is one run of the layout flow from the placed database on. Netlist A was synthesized before the RTL
 timing fixes, B part way through them, C from the RTL with all of them, D after the read data register of the
@@ -793,6 +794,124 @@ are those of ``cpb_flopbuf``.
      - 63.9%
      - `Release 1.6`_
 
+Release 1.7
+-----------
+
+Runs 48 to 50 lay out revision 2 anew with the registers' reset flop. Netlist K4 is the patched copy of revision 2
+synthesized at 889 ps for the 4-lane block (``cpb_eco`` and ``cpb_compact``), K8 for the 8-lane block, KF at 800 ps
+and KB with the buffer slices of flops. Setup and hold are the flow's at SS and FF, extracted after routing, and
+the utilization is the final layout's. Every layout reached the hand-off views. Run 48 is the five layouts from
+commit 5aace99's files and their sign-offs at 196a12b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Change
+     - Stage reached
+     - WNS at placement (ps)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 48
+     - K4
+     - ``cpb_eco``: first layout of revision 2 with the registers' reset flop, the settings of ``cpb``
+     - sign-off with ``--record`` and the own checks
+     - +11.1
+     - +11.7
+     - 0
+     - +10.6
+     - 1,150
+     - 0
+     - 0
+     - 57.7%
+     - `Release 1.7`_
+   * - 48
+     - K8
+     - ``cpb8_eco``: the same with the settings of ``cpb8``
+     - sign-off with ``--record`` and the own checks
+     - +14.2
+     - +15.7
+     - 0
+     - +8.6
+     - 1,433
+     - 0
+     - 0
+     - 57.1%
+     - `Release 1.7`_
+   * - 48
+     - KF
+     - ``cpb_fast``: the same at 800 ps with the settings of ``cpb_fast``
+     - sign-off with ``--record``: crossings failed, chain 0 ended on a synchronizer's first stage
+     - +6.9
+     - +19.1
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 0
+     - -
+     - `Release 1.7`_
+   * - 48
+     - K4
+     - ``cpb_compact``: the same with the settings of ``cpb_compact``
+     - sign-off with ``--record`` and the own checks
+     - +22.5
+     - +15.5
+     - 0
+     - +10.3
+     - 1,125
+     - 0
+     - 0
+     - 68.0%
+     - `Release 1.7`_
+   * - 48
+     - KB
+     - ``cpb_flopbuf``: the same with the settings of ``cpb_flopbuf``
+     - sign-off with ``--record``: passed; the spare-cell check failed at one control register
+     - +17.8
+     - +20.9
+     - 0
+     - +11.6
+     - 1,168
+     - 0
+     - 0
+     - 64.4%
+     - `Release 1.7`_
+   * - 49
+     - KF
+     - run 48's ``cpb_fast`` with the stitcher knowing the synchronizers' first stages by name
+     - sign-off with ``--record`` and the own checks
+     - +9.3
+     - +17.8
+     - 0
+     - +10.1
+     - 1,032
+     - 0
+     - 0
+     - 58.5%
+     - `Release 1.7`_
+   * - 50
+     - KB
+     - run 48's ``cpb_flopbuf`` with the control logic's flops in the control area (``CONTROL_REGION``)
+     - sign-off with ``--record`` and the own checks
+     - +13.3
+     - +18.5
+     - 0
+     - +11.2
+     - 1,129
+     - 0
+     - 0
+     - 63.4%
+     - `Release 1.7`_
+
+.. _Release 1.7: release_1_7.rst
 .. _Release 1.6: release_1_6.rst
 .. _Release 1.5: release_1_5.rst
 .. _Release 1.4: release_1_4.rst
@@ -824,9 +943,10 @@ derivative cpb_compact", with the report lines of its release run (run 43) for a
 ``signoff_report_1_5.txt`` and ``release_report_1_5.txt``: the lines of the logs that the sign-off command and the
 project's own checks print, kept by the filter that the record gives. The layout pictures are drawn by ``make
 picture``: ``cpb_layout.png`` is the 4-lane block of release 1.1 from run 19, which runs 20 and 24 rebuilt the
-same, and ``cpb8_layout.png`` the 8-lane block from run 23, which run 24 rebuilt the same. ``cpb_eco_layout.png``
-and ``cpb8_eco_layout.png`` are revision 2 of each grade from the release run of 1.3 (run 33), with the spare
-cells drawn in blue and those that the ECO used in green. ``cpb_fast_layout.png`` is the speed grade from the
-release run of 1.4 (run 39), whose final DEF equals run 38's. ``cpb_compact_layout.png`` is the compact derivative of run 40, whose
-final DEF runs 41 to 43 signed off, and ``cpb_compact_congestion.png``, drawn by ``make congestion-picture``, is
-the demand of run 40's global route per gcell.
+same, and ``cpb8_layout.png`` the 8-lane block from run 23, which run 24 rebuilt the same. The pictures of
+revision 2, with the spare cells drawn in blue, are those of release 1.7: ``cpb_eco_layout.png``,
+``cpb8_eco_layout.png`` and ``cpb_compact_layout.png`` from run 48, ``cpb_fast_layout.png`` from run 49 and
+``cpb_flopbuf_layout.png`` from run 50. ``cpb_compact_congestion.png`` and ``cpb_flopbuf_congestion.png``,
+drawn by ``make congestion-picture``, are the demand per gcell of the global routes of runs 40 and 44. Release
+1.7's record is "Release 1.7: the core reset taken into the registers at a clock edge", with the report lines of
+runs 48 to 50 in ``signoff_report_1_7.txt``.
