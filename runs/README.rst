@@ -797,7 +797,7 @@ are those of ``cpb_flopbuf``.
 Release 1.7
 -----------
 
-Runs 48 to 50 lay out revision 2 anew with the registers' reset flop. Netlist K4 is the patched copy of revision 2
+Runs 48 to 50 lay out revision 2 anew with the registers' reset flop, and run 51 signs revision 1 off again. Netlist K4 is the patched copy of revision 2
 synthesized at 889 ps for the 4-lane block (``cpb_eco`` and ``cpb_compact``), K8 for the 8-lane block, KF at 800 ps
 and KB with the buffer slices of flops. Setup and hold are the flow's at SS and FF, extracted after routing, and
 the utilization is the final layout's. Every layout reached the hand-off views. Run 48 is the five layouts from
@@ -910,6 +910,19 @@ commit 5aace99's files and their sign-offs at 196a12b.
      - 0
      - 63.4%
      - `Release 1.7`_
+   * - 51
+     - J4, J8
+     - none: revision 1 of ``cpb`` and ``cpb8`` at commit 694ef1d, whose final DEFs equal release 1.6's
+     - sign-off without ``--record`` and the own checks: ``SIGNOFF PASS`` at both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.7`_
 
 .. _Release 1.7: release_1_7.rst
 .. _Release 1.6: release_1_6.rst
@@ -949,4 +962,4 @@ revision 2, with the spare cells drawn in blue, are those of release 1.7: ``cpb_
 ``cpb_flopbuf_layout.png`` from run 50. ``cpb_compact_congestion.png`` and ``cpb_flopbuf_congestion.png``,
 drawn by ``make congestion-picture``, are the demand per gcell of the global routes of runs 40 and 44. Release
 1.7's record is "Release 1.7: the core reset taken into the registers at a clock edge", with the report lines of
-runs 48 to 50 in ``signoff_report_1_7.txt``.
+runs 48 to 51 in ``signoff_report_1_7.txt``.

@@ -190,11 +190,13 @@ ECO layout), under the bar of 1,500. Power moves by less than 1 mW.
 
 A clean clone of commit 1d6cb39 rebuilt the five layouts of revision 2 (``make BLOCK=NAME finish``) to the final
 DEFs in the table, byte for byte. What was not run: a release run (``make signoff`` from a clean clone at all seven configurations, and
-``--release``). ``cpb`` and ``cpb8`` were not signed off again, since their final DEFs equal release 1.6's.
+``--release``). Run 51 signed off revision 1 again at commit 694ef1d, without ``--record``, since its final DEFs equal release
+1.6's: ``SIGNOFF PASS cpb: 29 passed`` and ``SIGNOFF PASS cpb8: 29 passed``, the record check passing at both,
+with every own check passing.
 The GDS of a rebuild differs from the signed-off one in its bytes while the final DEF is equal; the sign-off's
 GDS check judged the GDS of each run.
 
-The report lines of runs 48 to 50 are in ``signoff_report_1_7.txt``. The first sign-off of ``cpb_fast`` in run
+The report lines of runs 48 to 51 are in ``signoff_report_1_7.txt``. The first sign-off of ``cpb_fast`` in run
 48 was overwritten by run 49's, and its failing line above is the one kept from it.
 
 CI
